@@ -182,9 +182,13 @@ The receiver drops a packet's words and reports the fault in these cases.
    * - error flag on any word of a packet
      - the packet is marked damaged
 
-A packet ended by the receiver is still delivered to the core with its
-error flag. A lane's error counter counts every packet that reaches the
-core with its error flag set.
+A packet ended by the receiver after one or more of its data words is
+still delivered to the core with its error flag. Its last beat carries
+the whole words received before the fault, or a single zero byte
+(``eg_empty`` of 31) when there are none. A packet that holds only its
+descriptor when it is cut is dropped without a beat and is not counted.
+A lane's error counter counts every packet that reaches the core with
+its error flag set.
 
 Pause
 -----
@@ -193,8 +197,8 @@ Pause
 the lane FIFO has ``PAUSE_LEVEL`` or fewer free entries, while the lane is
 in reset in either of its clock domains, and until the initialisation
 after a chip reset has finished. The cluster may send at most four more
-valid words after the first rising edge of ``rx_fclkN`` at which it sees
-pause high. More words are outside the interface and can be lost. The
+valid words after the first rising edge of ``rx_fclkN`` at which
+``rx_pauseN`` is high at the pin. More words are outside the interface and can be lost. The
 derivation of ``PAUSE_LEVEL`` is in the plan.
 
 Egress stream
@@ -300,7 +304,7 @@ least 2 ns before it raises ``reg_req`` until ``reg_ack`` has fallen, and
 raises ``reg_req``. The block performs the access, drives ``reg_rdata``
 and raises ``reg_ack``. The requester then lowers ``reg_req``, and the
 block lowers ``reg_ack``. ``reg_rdata`` is valid while ``reg_ack`` is
-high and is zero otherwise. While the core is in reset ``reg_ack`` stays
+high and is zero otherwise, and during the acknowledge of a write. While the core is in reset ``reg_ack`` stays
 low, and a request that is high when reset ends is served then.
 
 Addresses are word addresses. Unlisted addresses read as zero and ignore
@@ -333,7 +337,8 @@ writes, and bits outside a field read as zero.
      - ``TIMEOUT``
      - RW
      - 2000
-     - 15:0 ticks, 0 turns timeout eviction off, at most 32767
+     - 15:0 ticks, 0 turns timeout eviction off; values above 32767 are
+       stored but make ages wrap before they time out
    * - 0x04
      - ``MIN_AGE``
      - RW
@@ -353,7 +358,7 @@ writes, and bits outside a field read as zero.
      - ``MAX_CHUNKS``
      - RW
      - 448
-     - 8:0 chunks; a write above 448 stores 448
+     - 8:0 chunks; a field value above 448 stores 448
    * - 0x08
      - ``FREE_CHUNKS``
      - RO
@@ -437,7 +442,9 @@ writes, and bits outside a field read as zero.
 
 Counters are 32 bits wide and wrap. RC means read-only, with a write of
 any value clearing the counter. An event in the same cycle as the clearing
-write is lost.
+write is lost, and so is a latency in the same cycle as a write to
+``LATENCY_MAX``. Packets lost inside a lane FIFO at a lane reset are not
+counted in ``LANE_PACKETS``.
 
 The latency is the number of core cycles from the transfer of the last
 beat of the fragment that completes a datagram out of the lane merge to
@@ -458,7 +465,11 @@ context table and fills the free list, which takes about 200 core cycles.
 its FIFO. The bit must stay set for at least 16 cycles of that lane's
 clock. While it is set, pause stays high and the lane's words are
 ignored. A packet that the merge was taking from the lane ends with its
-error flag, and the other lanes and the core go on. After any reset the
+error flag, and the other lanes and the core go on. Such a packet ends
+with a one-byte beat of zero (``eg_empty`` of 31) carrying the packet's
+SA and the error flag. The lane's core side leaves reset only after the
+lane's own domain has been through its reset, so a lane whose clock is
+stopped stays in reset after the bit is cleared. After any reset the
 receiver waits for a word with start of packet set.
 
 While ``scan_mode`` is high every domain runs on ``scan_clk`` and its reset
