@@ -1,0 +1,174 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/flow
+THREADS ?= 8
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn gplace place congestion cts route final ci-place clean-flow FORCE
+all: final
+
+# SOURCES
+# The file list and its order (packages first) come from design.json.
+# Synthesis reads the cell-level views of the clock wrappers where they exist.
+VIEWS := $(wildcard flow/views/*.v)
+WRAPPED_RTL := $(foreach view,$(VIEWS),rtl/$(basename $(notdir $(view))).sv)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(filter-out $(WRAPPED_RTL),$(DESIGN_FILES)) $(VIEWS)
+
+SDC_FUNC ?= constraints/fre_func.sdc
+SDC_SHIFT ?= constraints/fre_shift.sdc
+FLOW_SDC ?= $(SDC_FUNC)
+
+# Die outline in um, derived at the first synthesis and fixed from RTL freeze.
+# Left empty, the floorplan sizes the die from the synthesized area.
+DIE_SIZE ?=
+
+# CONTENT STAMPS
+# The checkout is laid down afresh each session, so stages are ordered by the
+# content of their inputs. A stamp is rewritten only when its digest changes.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+STAMPS := $(BUILD)/stamps
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) flow/fre.mk,$(DONT_USE))
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/scan_swap.tcl $(FLOW_SDC),$(DIE_SIZE))
+
+$(STAMPS)/pdn.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call stamp,$< flow/pdn.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl)
+
+$(STAMPS)/gplace.sum: $(STAMPS)/pdn.sum FORCE
+	$(call stamp,$< flow/gplace.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/scan_stitch.tcl $(FLOW_SDC))
+
+$(STAMPS)/place.sum: $(STAMPS)/gplace.sum FORCE
+	$(call stamp,$< flow/place.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl flow/scripts/layout_boxes.tcl $(FLOW_SDC))
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call stamp,$< flow/cts.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
+
+$(STAMPS)/shift_hold.sum: $(STAMPS)/cts.sum FORCE
+	$(call stamp,$< flow/shift_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl $(SDC_SHIFT))
+
+$(STAMPS)/route.sum: $(STAMPS)/shift_hold.sum FORCE
+	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl $(SDC_FUNC) $(SDC_SHIFT))
+
+# SYNTHESIS
+ORFS_WORK := $(abspath $(BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/fre/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/fre.mk) WORK_HOME=$(ORFS_WORK) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" FRE_SDC=$(abspath $(FLOW_SDC)) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/fre/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
+
+synth: $(BUILD)/1_synth.v
+
+# PHYSICAL STAGES
+# Each stage reads the database of the one before and writes its own.
+export FRE_BUILD := $(abspath $(BUILD))
+export FRE_THREADS := $(THREADS)
+export FRE_SDC = $(abspath $(FLOW_SDC))
+export FRE_SDC_FUNC = $(abspath $(SDC_FUNC))
+export FRE_SDC_SHIFT = $(abspath $(SDC_SHIFT))
+export FRE_DIE_SIZE = $(DIE_SIZE)
+export PLATFORM_DIR
+export FLOW_HOME
+
+define openroad_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	( cd $(BUILD) && time $(OPENROAD) -no_init -exit $(abspath $(1)) ) > $(BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/logs/$(2).log; exit 1; }
+	@grep -E "^(stage|wns|tns|util|die|cells|real)" $(BUILD)/logs/$(2).log || true
+endef
+
+define picture
+	$(KLAYOUT) -zz -rd boxes=$(BUILD)/reports/$(1)_boxes.txt -rd image=$(BUILD)/reports/$(1).png \
+	  -rd width=900 -rd height=610 -r flow/scripts/layout_image.py
+endef
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(BUILD)/1_synth.v
+	$(call openroad_stage,flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sum $(BUILD)/2_floorplan.odb
+	$(call openroad_stage,flow/pdn.tcl,3_pdn)
+
+$(BUILD)/4_1_gplace.odb: $(STAMPS)/gplace.sum $(BUILD)/3_pdn.odb
+	$(call openroad_stage,flow/gplace.tcl,4_1_gplace)
+
+$(BUILD)/4_place.odb: $(STAMPS)/place.sum $(BUILD)/4_1_gplace.odb
+	$(call openroad_stage,flow/place.tcl,4_place)
+	$(call picture,4_place)
+
+$(BUILD)/5_1_cts.odb: $(STAMPS)/cts.sum $(BUILD)/4_place.odb
+	$(call openroad_stage,flow/cts.tcl,5_1_cts)
+
+$(BUILD)/5_cts.odb: $(STAMPS)/shift_hold.sum $(BUILD)/5_1_cts.odb
+	$(call openroad_stage,flow/shift_hold.tcl,5_2_shift_hold)
+
+$(BUILD)/6_final.odb: $(STAMPS)/route.sum $(BUILD)/5_cts.odb
+	$(call openroad_stage,flow/route.tcl,6_route)
+
+# GDS
+# The technology file names its LEFs relative to the DEF, or the stream loses
+# its vias.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(abspath $(BUILD))
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=fre -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/6_gds.log; exit 1; }
+
+# Congestion of the placed design, judged before the clock tree
+$(BUILD)/reports/4_place_congestion.rpt: $(BUILD)/4_place.odb
+	( cd $(BUILD) && $(OPENROAD) -no_init -exit $(abspath flow/scripts/congestion.tcl) ) > $(BUILD)/logs/4_congestion.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/4_congestion.log; exit 1; }
+	@grep -E "GRT-0096|GRT-0103|Total|^M[2-7] " $(BUILD)/logs/4_congestion.log || true
+
+congestion: $(BUILD)/reports/4_place_congestion.rpt
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+gplace: $(BUILD)/4_1_gplace.odb
+place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_final.odb
+final: $(BUILD)/6_final.gds
+
+# CI
+# Runs through global placement and fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+# Each mode's constraints are checked in a session of their own.
+SDC_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
+
+ci-place: $(BUILD)/4_1_gplace.odb
+	@for sdc in $(abspath $(SDC_FUNC) $(SDC_SHIFT)); do \
+	  mode=$$(basename $$sdc .sdc); log=$(BUILD)/logs/ci_$$mode.log; \
+	  ( cd $(BUILD) && FRE_SDC=$$sdc $(OPENROAD) -no_init -exit $(abspath flow/scripts/ci_checks.tcl) ) > $$log 2>&1 \
+	    || { grep -E "^ci|ERROR" $$log; exit 1; }; \
+	  if grep -E "$(SDC_UNMATCHED)" $$log; then echo "ci: FAIL constraints of $$mode match nothing"; exit 1; fi; \
+	  grep -E "^ci" $$log; \
+	done
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,115 @@
+set build $::env(FRE_BUILD)
+set flow [file dirname [info script]]
+
+read_db $build/4_place.odb
+source $flow/scripts/libraries.tcl
+source $flow/scripts/settings.tcl
+source $flow/scripts/timing_report.tcl
+read_sdc $::env(FRE_SDC_FUNC)
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The tree is routed from M4 up, so it is estimated on M5 rather than with the
+# platform's 51 ohm/um average.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a tree of their own and clock them
+# well ahead of the registers. They are taken off before the tree is built and
+# hung on the register tree after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] >= 0 && [$iterm getNet] ne "NULL"} {
+      lappend sram_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins held back"
+
+# TREE
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Each SRAM clock pin joins the leaf net, of the tree that its net now roots,
+# that passes nearest to the pin.
+proc leaf_nets {net} {
+  set leaves {}
+  set clock_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set leaves [concat $leaves [leaf_nets [$output getNet]]]
+        }
+      }
+    } else {
+      incr clock_loads
+    }
+  }
+  if {$clock_loads > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc net_distance {net x y} {
+  set nearest 1e12
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set nearest [expr {min($nearest, abs($ix - $x) + abs($iy - $y))}]
+  }
+  return $nearest
+}
+
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best NULL
+  set best_distance 1e12
+  foreach leaf [lsort -unique [leaf_nets $root]] {
+    set distance [net_distance $leaf $x $y]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# PROPAGATED CLOCKS
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(FRE_SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+stage_report 5_1_cts_before_repair
+
+# TIMING REPAIR
+# The HB delay cells are freed for hold, which takes far fewer of them than of
+# buffers. Every SRAM input needs about 50 ps of hold.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+
+# LEGALIZATION
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+stage_report 5_1_cts
+write_db $build/5_1_cts.odb
