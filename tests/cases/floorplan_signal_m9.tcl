@@ -1,0 +1,2 @@
+# expect: routing
+$block setMaxRoutingLayer 9
