@@ -226,7 +226,8 @@ Two kinds of packet leave the block.
   bit and the offset cleared, and the header checksum updated for those
   two fields (RFC 1624). Every other header byte, options and the
   don't-fragment bit included, is that fragment's. The payload follows in
-  offset order.
+  offset order. Bytes past the end of the last beat are zero for a
+reassembled datagram and as received for an unfragmented packet.
 
 Unfragmented packets from one lane leave in the order in which they
 arrived. Reassembled datagrams leave in the order in which they became
@@ -269,10 +270,17 @@ freed, when a fragment
 * is a last fragment (more-fragments clear) that does not lie in the
   hole that is open at its top end, or follows another last fragment with
   a different end,
-* would make the datagram longer than 65,535 bytes,
+* would make the datagram longer than 65,535 bytes, counting the header of
+  the fragment at offset zero, or 20 bytes while that fragment has not
+  arrived,
 * would make the datagram hold more chunks than ``MAX_CHUNKS``.
 
-A fragment that arrives for a dropped datagram starts a new context. The
+When a fragment meets several of these cases, the first in this order
+decides: a fault found at its last beat, an empty payload, a busy set, a
+rule that drops the datagram, too few free chunks. A fragment that breaks
+a rule and would have opened a new datagram is discarded and counted as a
+dropped datagram. A fragment that arrives for a dropped datagram starts a
+new context. The
 largest datagram that can be reassembled holds ``MAX_CHUNKS`` chunks, at
 most 448, so it is 28,672 bytes when every fragment's stored bytes are a
 multiple of 64.
@@ -280,14 +288,14 @@ multiple of 64.
 The set of a key is
 ``id[5:0] ^ id[11:6] ^ {2'b00, id[15:12]} ^ sa[5:0] ^ src[5:0] ^ dst[5:0] ^ protocol[5:0]``.
 A new datagram takes way 0 if it is free, else way 1. When both are busy,
-the older way is evicted if its age exceeds ``MIN_AGE``, and the fragment
-is discarded otherwise.
+the older way (way 0 when both are equally old) is evicted if its age
+exceeds ``MIN_AGE``, and the fragment is discarded otherwise.
 
 Eviction
 --------
 
 Ages count ticks of ``AGE_TICK + 1`` core cycles, from a context's first
-fragment. A context older than ``TIMEOUT`` ticks is evicted. When free
+fragment, modulo 65,536 ticks. A context older than ``TIMEOUT`` ticks is evicted. When free
 chunks fall below ``LOW_WATER``, or active contexts rise above
 ``HIGH_WATER``, the oldest context is evicted, one at a time, until
 neither holds. A fragment discarded for lack of chunks also requests such
@@ -363,7 +371,8 @@ writes, and bits outside a field read as zero.
      - ``FREE_CHUNKS``
      - RO
      - 0
-     - 9:0 chunks on the free list, 512 after initialisation
+     - 9:0 chunks free and not reserved by a fragment in progress, 512
+       after initialisation
    * - 0x09
      - ``ACTIVE_CONTEXTS``
      - RO

@@ -99,7 +99,7 @@ The commit waits for the fragment's last beat to have been checked and for
 the writer to have taken the numbers of all its chunks. A header is issued
 only when the merged fragment ahead of it is sure to commit in the next cycle,
 so a merge never finds the merge register still in use, and a fragment's read
-at ``r`` misses exactly one write, the commit at ``r+1``.
+at ``r`` misses at most one write, the commit at ``r+1``.
 
 Cycle accounting
 ~~~~~~~~~~~~~~~~
@@ -272,11 +272,12 @@ hole keeps the old tail and the upper hole gets the fragment's last chunk.
 
 The tail's old entry is read in the merge cycle, with the address taken from
 the hole select. A link write to the same entry in that cycle is taken from
-the write port instead of the read data. Every merge cycle keeps the link read
-port from the emitter and the chain walk, because the merge's need for it is
-known late. The commit writes the tail's next and last fields by mask in its
-own cycle and the fragment's last entry one cycle later. Links between the
-chunks of one fragment are written by the writer as it takes each number.
+the write port instead of the read data. The merge of a fragment that does not
+start at offset zero keeps the link read port from the emitter and the chain
+walk, because whether it needs the port is known late in the cycle. The commit
+writes the tail's next and last fields by mask in its own cycle and the
+fragment's last entry one cycle later. Links between the chunks of one
+fragment are written by the writer as it takes each number.
 
 Hole merge and commit bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,8 +317,9 @@ the next. The last beat can release two halves. When they belong to two
 chunks, the beat is taken over two cycles. A completed chunk is always
 written from the staging registers in a later cycle, so no path runs from the
 parse register to the macro pins. A new beat may refill the staging registers
-while the held chunk is written only in an even cycle, when the writer is
-sure to win the pair. Bytes past a fragment's total length are never stored.
+while the held chunk is written only when that write is sure, in an even
+cycle, when the writer wins the pair, or when the emitter has nothing to read.
+Bytes past a fragment's total length are never stored.
 
 The writer takes chunk numbers from a two-word buffer in front of ``u_free``.
 It may take the numbers of its fragment before that fragment's verdict, but
@@ -333,13 +335,14 @@ has yet to write, nor a link entry that is being written or waits to be.
 The emitter reads a chunk and its link entry in one cycle, and returns the
 chunk to the free list in the same cycle. It hands one half a cycle to the
 realign, the first straight from the macro output and the rest from a
-register. It issues the next read only when nothing will be held when its
-data arrives. The realign merges the words left over from the previous half
-with the words of this one, and a datagram's last half can need one more
-cycle for the words that overflow its last full beat. The first output beat
-gets the new total length, the flags word with more-fragments and offset
-cleared, and the checksum by RFC 1624 eqn. 3. Bytes past the datagram end in
-the last beat are cleared.
+register. It issues the next read only when nothing will be held when its data
+arrives, and it reads the next datagram's head in the cycle in which the last
+link of the one before arrives. The realign merges the words left over from
+the previous half with the words of this one, and a datagram's last half can
+need one more cycle for the words that overflow its last full beat. The first
+output beat gets the new total length, the flags word with more-fragments and
+offset cleared, and the checksum by RFC 1624 eqn. 3. Bytes past the datagram
+end in the last beat are cleared.
 
 Verdicts
 ~~~~~~~~
@@ -449,11 +452,13 @@ Initialisation
 ~~~~~~~~~~~~~~
 
 After the core reset ends, cycle ``k`` for ``k`` from 0 to 127 writes
-free-list word ``k`` with chunks ``4k`` to ``4k+3``, and cycles 0 to 63 also
-write context word ``k`` with zeros. ``init_done`` rises after cycle 127,
-with 512 free chunks, the tail at position 512 and the pop position at 0.
-``in_ready`` stays low until then. The key, hole and link macros need no
-clearing, because nothing reads them for a set before a valid context exists.
+free-list word ``k``, position ``p`` getting chunk ``{p[0], p[8:1]}``, and
+cycles 0 to 63 also write context word ``k`` with zeros. Chunks taken in a row then
+alternate between the two pairs, which makes clashes between the writer and
+the emitter rarer. ``init_done`` rises after cycle 127, with 512 free chunks,
+the tail at position 512 and the pop position at 0. ``in_ready`` stays low
+until then. The key, hole and link macros need no clearing, because nothing
+reads them for a set before a valid context exists.
 
 Measured rates
 ~~~~~~~~~~~~~~
@@ -477,17 +482,26 @@ to take them.
    * - 120 two-beat fragments in datagrams of 30
      - 0.50
      - none
-   * - 200 two-beat fragments, two a datagram
+   * - 200 two-beat fragments, two a datagram leaving in three beats
+     - 0.50
+     - none
+   * - 200 two-beat fragments, two a datagram leaving in four beats
      - 0.34
      - emitter
-   * - 200 three-beat fragments (92 bytes), two a datagram
+   * - 80 three-beat fragments (92 bytes) in datagrams of 40
+     - 0.22 (0.25 between completions)
+     - the last beat's two chunks are taken over two cycles
+   * - 200 three-beat fragments, two a datagram
      - 0.20
      - writer and emitter on the same pairs, and the emitter
 
 The emitter hands one half-chunk a cycle to the realign and needs one more
 cycle when a datagram's last half overflows its last full beat, so a datagram
-of two 64-byte fragments takes five to six cycles for four beats in. A backlog
-of ``2 * LANE_FIFO_DEPTH`` such fragments passes at the full rate, and longer
-runs settle at the emitter's rate, just under the 0.36 that four lanes offer.
+of two 64-byte fragments with 20-byte headers (100 bytes out) takes five to
+six cycles for four beats in. With 24 and 32-byte headers (96 bytes out, the
+shape of the testbench's fragment-rate figure) it takes four. A backlog of
+``2 * LANE_FIFO_DEPTH`` fragments of the 100-byte kind passes at the full
+rate, and longer runs of them settle at the emitter's rate, just under the
+0.36 that four lanes offer.
 Datagrams of many 64-byte fragments keep the emitter at two cycles a
 fragment, which matches the input.

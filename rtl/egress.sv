@@ -198,9 +198,10 @@ module egress (
   assign output_load = (~output_valid_q | transfer) & (skid_valid_q | load);
   assign skid_load   = load & output_valid_q & ~transfer;
 
+  // The output's flags are reset so that no egress control output is unknown after reset.
   clock_gate u_gate_output (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_load | rst),
     .test_enable (scan_en),
     .clk_gated   (clock_output)
   );
@@ -214,6 +215,13 @@ module egress (
 
   always_ff @(posedge clock_output) begin
     output_q <= skid_valid_q ? skid_q : chosen;
+    if (rst) begin
+      output_q.sop         <= 1'b0;
+      output_q.eop         <= 1'b0;
+      output_q.empty       <= 5'd0;
+      output_q.error       <= 1'b0;
+      output_q.reassembled <= 1'b0;
+    end
   end
 
   always_ff @(posedge clock_skid) begin

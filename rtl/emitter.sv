@@ -13,6 +13,7 @@ module emitter
   input  logic [15:0]  complete_sa,
   input  logic [15:0]  complete_stamp,
   output logic         complete_room,
+  output logic         idle,           // no chunk read this cycle
 
   // chunk and link reads
   output logic         read_request,
@@ -92,11 +93,17 @@ module emitter
   logic        room;
   logic        issue;
 
+  // The next datagram's head may be read in the cycle in which the last link of the one
+  // before arrives.
+  logic walk_ending;
+
+  assign idle          = ~walking_q & (queue_count_q == 3'd0);
   assign arriving_link = link_read_data[16 * arriving_lane_q +: 16];
-  assign start         = ~walking_q & (queue_count_q != 3'd0);
-  assign next_chunk    = start ? queue_head_q[queue_read_q] : (follow_q ? arriving_link.next : chunk_q);
-  assign read_request  = (start | (walking_q & ~(follow_q & arriving_q & arriving_link.last)))
-                       & room & ~read_hold;
+  assign walk_ending   = follow_q & arriving_q & arriving_link.last;
+  assign start         = (~walking_q | walk_ending) & (queue_count_q != 3'd0);
+  assign next_chunk    = start ? queue_head_q[queue_read_q]
+                       : (follow_q ? arriving_link.next : chunk_q);
+  assign read_request  = (start | (walking_q & ~walk_ending)) & room & ~read_hold;
   assign read_chunk    = next_chunk;
   assign issue         = read_request & read_grant;
   assign queue_pop     = start & issue;

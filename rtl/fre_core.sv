@@ -162,8 +162,10 @@ module fre_core
   assign header_permit    = merge_permit & complete_room & release_room & ~scanner_priority;
   assign writer_present   = beat_valid & is_fragment & (beat_sop ? header_issue : 1'b1);
   assign fragment_advance = writer_present & writer_accept;
-  assign bypass_advance   = beat_valid & (beat_kind == KIND_BYPASS) & bypass_room & (~beat_sop | beat_ready);
-  assign drop_advance     = beat_valid & (beat_kind == KIND_DROP) & (~beat_sop | (beat_ready & even_q));
+  assign bypass_advance   = beat_valid & (beat_kind == KIND_BYPASS) & bypass_room
+                          & (~beat_sop | beat_ready);
+  assign drop_advance     = beat_valid & (beat_kind == KIND_DROP)
+                          & (~beat_sop | (beat_ready & even_q));
   assign advance          = fragment_advance | bypass_advance | drop_advance;
 
   // LOOKUP
@@ -387,11 +389,7 @@ module fre_core
   logic [8:0] emitter_push_chunk;
   logic       scanner_push;
   logic [8:0] scanner_push_chunk;
-  logic       emitter_push_grant;
   logic       scanner_push_grant;
-  logic       unused_free;
-
-  assign unused_free = emitter_push_grant;
 
   free_list u_free_list (
     .clk                (clk),
@@ -408,7 +406,6 @@ module fre_core
     .rewind_position    (rewind_position),
     .push_emitter       (emitter_push),
     .push_emitter_chunk (emitter_push_chunk),
-    .push_emitter_grant (emitter_push_grant),
     .push_scanner       (scanner_push),
     .push_scanner_chunk (scanner_push_chunk),
     .push_scanner_grant (scanner_push_grant)
@@ -425,12 +422,14 @@ module fre_core
   logic [8:0]   writer_link_entry;
   link_t        writer_link_data;
   logic         writer_link_grant;
+  logic         emitter_idle;
 
   writer u_writer (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
     .even             (even_q),
+    .emitter_idle     (emitter_idle),
     .present          (writer_present),
     .beat_data        (beat_data),
     .beat_sop         (beat_sop),
@@ -492,6 +491,7 @@ module fre_core
     .complete_sa     (complete_sa),
     .complete_stamp  (complete_stamp),
     .complete_room   (complete_room),
+    .idle            (emitter_idle),
     .read_request    (emitter_read_request),
     .read_chunk      (emitter_read_chunk),
     .read_grant      (emitter_read_grant),
@@ -556,24 +556,27 @@ module fre_core
   );
 
   // CHUNK BUFFER
-  // On one pair the writer wins in even cycles and the emitter in odd cycles.
-  logic       emitter_link_free;
-  logic       emitter_pair_request;
-  logic       writer_pair;
-  logic       emitter_pair;
-  logic       clash;
-  logic       emitter_issue;
-  logic [1:0] pair_enable;
-  logic [1:0] pair_write;
+  // On one pair the writer wins in even cycles and the emitter in odd cycles. The merge's
+  // tail read is decided late in its cycle, so a merge keeps the link read port from the
+  // emitter unless the fragment starts at offset zero and so needs no tail.
+  logic            merge_link_hold;
+  logic            emitter_link_free;
+  logic            emitter_pair_request;
+  logic            writer_pair;
+  logic            emitter_pair;
+  logic            clash;
+  logic            emitter_issue;
+  logic [1:0]      pair_enable;
+  logic [1:0]      pair_write;
   logic [1:0][7:0] pair_row;
 
+  assign merge_link_hold      = found_valid & (found_first != 13'd0);
   assign writer_pair          = chunk_number[8];
   assign emitter_pair         = emitter_read_chunk[8];
-  // The merge's tail read is decided late in its cycle, so every merge cycle keeps the link
-  // read port from the emitter.
-  assign emitter_link_free    = ~found_valid;
+  assign emitter_link_free    = ~merge_link_hold;
   assign emitter_pair_request = emitter_read_request & emitter_link_free;
-  assign clash                = chunk_request & emitter_pair_request & (writer_pair == emitter_pair);
+  assign clash                = chunk_request & emitter_pair_request
+                              & (writer_pair == emitter_pair);
   assign chunk_grant          = chunk_request & ~(clash & ~even_q);
   assign emitter_read_grant   = emitter_link_free & ~(clash & even_q);
   assign emitter_issue        = emitter_read_request & emitter_read_grant;
@@ -608,9 +611,10 @@ module fre_core
   // go to the commit first, then the writer.
   logic        link_read;
   logic [6:0]  link_read_word;
+  logic [15:0] link_write_field;    // next and last only, or the whole entry
   logic [63:0] link_write_mask;
 
-  assign scanner_link_grant = scanner_link_request & ~found_valid & ~emitter_issue;
+  assign scanner_link_grant = scanner_link_request & ~merge_link_hold & ~emitter_issue;
   assign link_read          = merge_link_read | emitter_issue | scanner_link_grant;
 
   always_comb begin
@@ -627,8 +631,8 @@ module fre_core
   assign link_write        = merge_link_write | writer_link_request;
   assign link_write_entry  = merge_link_write ? merge_link_write_entry : writer_link_entry;
   assign link_write_data   = merge_link_write ? merge_link_write_data : writer_link_data;
-  assign link_write_mask   = {48'd0, (merge_link_write & merge_link_write_partial) ? 16'h81ff : 16'hffff}
-                          << (16 * link_write_entry[1:0]);
+  assign link_write_field  = (merge_link_write & merge_link_write_partial) ? 16'h81ff : 16'hffff;
+  assign link_write_mask   = {48'd0, link_write_field} << (16 * link_write_entry[1:0]);
 
   // A read of an entry that is being written or waits to be written is held back.
   assign emitter_read_hold = (staged_valid & (staged_chunk == emitter_read_chunk))
@@ -692,6 +696,8 @@ module fre_core
       assert (~(header_issue & ~writer_accept));
       assert (free_chunks <= 10'd512);
       assert (~(commit_write & evict_write));
+      assert (~(merge_link_read & ~merge_link_hold));
+      assert (~(emitter_issue & chunk_grant & (writer_pair == emitter_pair)));
     end
   end
 

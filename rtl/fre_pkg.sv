@@ -1,4 +1,4 @@
-// Shared word formats of the reassembly core.
+// Word formats of the reassembly core.
 package fre_pkg;
 
   // Context record, one a way, way 1 in the upper half of the set's word

@@ -19,14 +19,14 @@ module free_list (
   // pushes, emitter first
   input  logic       push_emitter,
   input  logic [8:0] push_emitter_chunk,
-  output logic       push_emitter_grant,
   input  logic       push_scanner,
   input  logic [8:0] push_scanner_chunk,
   output logic       push_scanner_grant
 );
 
   // INITIAL FILL
-  // Word w gets chunks 4w to 4w+3, and the first 64 cycles also clear the context words.
+  // Position p gets chunk {p[0], p[8:1]}, so chunks taken in a row alternate between the two
+  // pairs. The first 64 cycles also clear the context words.
   logic [7:0] init_count_q;
 
   always_ff @(posedge clk) begin
@@ -50,9 +50,8 @@ module free_list (
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
-  assign push_emitter_grant = init_done & push_emitter;
   assign push_scanner_grant = init_done & push_scanner & ~push_emitter;
-  assign push               = push_emitter_grant | push_scanner_grant;
+  assign push               = (init_done & push_emitter) | push_scanner_grant;
   assign push_chunk         = push_emitter ? push_emitter_chunk : push_scanner_chunk;
   // The free count follows one cycle behind, which only delays a chunk's reuse.
   always_ff @(posedge clk) begin
@@ -77,7 +76,7 @@ module free_list (
       write_address = init_count_q[6:0];
       write_mask    = {64{1'b1}};
       for (int i = 0; i < 4; i++) begin
-        write_data[16 * i +: 16] = {7'd0, init_count_q[6:0], 2'(i)};
+        write_data[16 * i +: 16] = {7'd0, i[0], init_count_q[6:0], i[1]};
       end
     end else begin
       write         = push;
@@ -122,10 +121,13 @@ module free_list (
     return (distance != 10'd0) & (distance <= 10'd512);
   endfunction
 
-  assign in_near   = near_valid_q & (near_word_q == position_q[8:2]) & ahead(position_q, near_limit_q);
-  assign in_far    = far_valid_q & (far_word_q == position_q[8:2]) & ahead(position_q, far_limit_q);
+  assign in_near   = near_valid_q & (near_word_q == position_q[8:2])
+                   & ahead(position_q, near_limit_q);
+  assign in_far    = far_valid_q & (far_word_q == position_q[8:2])
+                   & ahead(position_q, far_limit_q);
   assign pop_ready = in_near | in_far;
-  assign pop_chunk = in_near ? near_data_q[16 * position_q[1:0] +: 9] : far_data_q[16 * position_q[1:0] +: 9];
+  assign pop_chunk = in_near ? near_data_q[16 * position_q[1:0] +: 9]
+                             : far_data_q[16 * position_q[1:0] +: 9];
   assign pop_position = position_q;
 
   always_comb begin

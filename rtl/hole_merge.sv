@@ -156,43 +156,38 @@ module hole_merge
   // HOLE SELECT
   // The fragment must lie inside exactly one hole. Holes never overlap, so at most one matches,
   // and the split conditions are found for every hole at once and picked by that match.
-  logic [6:0] contains;
-  logic [6:0] first_equal;
-  logic [6:0] last_equal;
-  logic [6:0] reaches_top;
-  logic       in_hole;
-  hole_t      hole;
-  logic [2:0] hole_index;
-  hole_t      last_hole;
+  logic [6:0]       contains;
+  logic [6:0]       first_equal;
+  logic [6:0]       last_equal;
+  logic [6:0]       reaches_top;
+  logic [6:0][34:0] chosen;
+  logic [6:0][34:0] counted;
+  logic             in_hole;
+  hole_t            hole;
+  logic [2:0]       hole_index;
+  hole_t            last_hole;
 
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      contains[i] = (3'(i) < found_hole.count)
-                  & (found_hole.holes[i].first <= found_first)
-                  & ({1'b0, found_hole.holes[i].last} >= found_last);
-      first_equal[i] = found_hole.holes[i].first == found_first;
-      last_equal[i]  = {1'b0, found_hole.holes[i].last} == found_last;
-      reaches_top[i] = found_hole.holes[i].last == TOP_UNIT;
-    end
+  for (genvar i = 0; i < 7; i++) begin : g_compare
+    hole_t slot;
+
+    assign slot           = found_hole.holes[i];
+    assign contains[i]    = (3'(i) < found_hole.count) & (slot.first <= found_first)
+                          & ({1'b0, slot.last} >= found_last);
+    assign first_equal[i] = slot.first == found_first;
+    assign last_equal[i]  = {1'b0, slot.last} == found_last;
+    assign reaches_top[i] = slot.last == TOP_UNIT;
+    assign chosen[i]      = contains[i] ? slot : 35'd0;
+    assign counted[i]     = (3'(i + 1) == found_hole.count) ? slot : 35'd0;
   end
 
   always_comb begin
-    hole = '0;
+    hole       = '0;
+    last_hole  = '0;
     hole_index = 3'd0;
     for (int i = 0; i < 7; i++) begin
-      if (contains[i]) begin
-        hole = hole | found_hole.holes[i];
-        hole_index = hole_index | 3'(i);
-      end
-    end
-  end
-
-  always_comb begin
-    last_hole = '0;
-    for (int i = 0; i < 7; i++) begin
-      if (3'(i + 1) == found_hole.count) begin
-        last_hole = found_hole.holes[i];
-      end
+      hole       = hole | chosen[i];
+      last_hole  = last_hole | counted[i];
+      hole_index = hole_index | (contains[i] ? 3'(i) : 3'd0);
     end
   end
 
@@ -207,6 +202,9 @@ module hole_merge
   logic [2:0] new_count;
   logic [2:0] upper_slot;
   hole_word_t new_hole;
+  hole_t      lower_part;
+  hole_t      upper_part;
+  hole_t      upper_added;
 
   assign lower      = ~|(contains & first_equal);
   assign top        = |(contains & reaches_top);
@@ -216,26 +214,25 @@ module hole_merge
   assign new_count  = found_hole.count - 3'd1 + {2'd0, lower} + {2'd0, upper};
   assign upper_slot = lower ? found_hole.count : hole_index;
 
-  always_comb begin
-    new_hole = found_hole;
-    new_hole.count = new_count;
-    for (int i = 0; i < 7; i++) begin
-      if (contains[i]) begin
-        if (lower) begin
-          new_hole.holes[i].last = found_first_m1;
-        end else if (upper) begin
-          new_hole.holes[i].first = found_last_p1[12:0];
-        end else begin
-          new_hole.holes[i] = last_hole;
-        end
-      end
-      if (lower & upper & (3'(i) == found_hole.count)) begin
-        new_hole.holes[i].first = found_last_p1[12:0];
-        new_hole.holes[i].last  = hole.last;
-        new_hole.holes[i].tail  = 9'd0;
-      end
-    end
+  assign lower_part  = {hole.first, found_first_m1, hole.tail};
+  assign upper_part  = {found_last_p1[12:0], hole.last, hole.tail};
+  assign upper_added = {found_last_p1[12:0], hole.last, 9'd0};
+
+  // The upper part's tail is the fragment's last chunk, which is filled in at the commit.
+  hole_t [6:0] new_holes;
+
+  for (genvar i = 0; i < 7; i++) begin : g_split
+    logic appended;
+
+    assign appended     = lower & upper & (3'(i) == found_hole.count);
+    assign new_holes[i] = appended ? upper_added
+                        : ~contains[i] ? found_hole.holes[i]
+                        : lower ? lower_part
+                        : upper ? upper_part
+                        : last_hole;
   end
+
+  assign new_hole = {8'd0, new_count, new_holes};
 
   // DATAGRAM RULES
   logic        too_long;
@@ -262,7 +259,8 @@ module hole_merge
   assign chunks_after = record.chunks + found_chunks[9:0];
   assign too_big      = found_allowance[11] | ({2'b00, record.chunks} > found_allowance);
   assign misplaced    = ~in_hole | (found_final & ~top);
-  assign drop         = misplaced | too_many | (~found_final & ~found_whole_units) | too_long | too_big;
+  assign drop         = misplaced | too_many | (~found_final & ~found_whole_units) | too_long
+                      | too_big;
   assign no_chunks    = {9'd0, found_chunks} > {10'd0, free_chunks};
 
   always_comb begin
@@ -314,7 +312,8 @@ module hole_merge
   logic            victim_chain;
 
   assign victim       = way ? record1 : record0;
-  assign victim_chain = (verdict == VERDICT_DROP) ? found_hit : ((verdict == VERDICT_ACCEPT) & evict_old);
+  assign victim_chain = (verdict == VERDICT_DROP) ? found_hit
+                      : ((verdict == VERDICT_ACCEPT) & evict_old);
 
   // MERGE REGISTER
   logic            merged_q;
@@ -473,10 +472,12 @@ module hole_merge
   // the writer has taken its chunks. Fragment commits are never held for an eviction.
   logic accept;
   logic fault;
+  logic dropped;
 
   assign commit        = merged_q & ~even & end_valid_q[0] & chunks_valid;
   assign fault         = end_fault_q[0];
   assign accept        = commit & ~fault & (verdict_q == VERDICT_ACCEPT);
+  assign dropped       = commit & ~fault & (verdict_q == VERDICT_DROP);
   assign chunks_take   = commit;
   assign commit_busy   = commit;
   assign pending_valid = merged_q;
@@ -498,14 +499,19 @@ module hole_merge
     end
   end
 
-  always_comb begin
-    commit_hole = hole_q;
-    if (upper_q) begin
-      commit_hole.holes[upper_slot_q].tail = chunks_last;
-    end
+  assign commit_hole.spare = '0;
+  assign commit_hole.count = hole_q.count;
+
+  for (genvar i = 0; i < 7; i++) begin : g_patch
+    hole_t slot;
+
+    assign slot = hole_q.holes[i];
+    assign commit_hole.holes[i] = (upper_q & (upper_slot_q == 3'(i)))
+                                ? {slot.first, slot.last, chunks_last}
+                                : slot;
   end
 
-  assign commit_write      = accept | (commit & ~fault & (verdict_q == VERDICT_DROP) & hit_q);
+  assign commit_write      = accept | (dropped & hit_q);
   assign commit_set        = set_q;
   assign commit_hole_write = {2{accept}} & {way_q, ~way_q};
   assign commit_key_write  = {2{accept & allocate_q}} & {way_q, ~way_q};
@@ -603,7 +609,7 @@ module hole_merge
   end
 
   // RELEASES AND COMPLETIONS
-  assign release_chain   = commit & ~fault & victim_q & (verdict_q != VERDICT_NO_CHUNKS) & (verdict_q != VERDICT_SET_FULL);
+  assign release_chain   = commit & ~fault & victim_q;
   assign release_head    = victim_head_q;
   assign release_count   = victim_count_q;
   assign complete        = accept & done_q;
@@ -617,7 +623,7 @@ module hole_merge
   logic closed;
 
   assign opened = accept & allocate_q & ~evict_old_q & ~done_q;
-  assign closed = (accept & done_q & ~allocate_q) | (commit & ~fault & (verdict_q == VERDICT_DROP) & hit_q) | evict_commit;
+  assign closed = (accept & done_q & ~allocate_q) | (dropped & hit_q) | evict_commit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -632,11 +638,12 @@ module hole_merge
   // Fields of the victim and of the link entry that the commit does not need
   logic unused_bits;
 
-  assign unused_bits = |{victim, found_last_p1[13], link_after.used};
+  assign unused_bits = |{victim, found_last_p1[13], link_after.used, found_hole.spare,
+                         hole_q.spare};
 
   // EVENTS
   assign ev_fragment_accepted  = accept;
-  assign ev_datagram_dropped   = commit & ~fault & (verdict_q == VERDICT_DROP);
+  assign ev_datagram_dropped   = dropped;
   assign ev_fragment_bad       = commit & fault;
   assign ev_fragment_no_chunks = commit & ~fault & (verdict_q == VERDICT_NO_CHUNKS);
   assign ev_fragment_set_full  = commit & ~fault & (verdict_q == VERDICT_SET_FULL);

@@ -211,12 +211,7 @@ module lookup
   assign hit0 = context_word[0] & (way_key0 == key_q);
   assign hit1 = context_word[128] & (way_key1 == key_q);
 
-  always_comb begin
-    fresh_hole = '0;
-    fresh_hole.count = 3'd1;
-    fresh_hole.holes[0].first = 13'd0;
-    fresh_hole.holes[0].last = TOP_UNIT;
-  end
+  assign fresh_hole = {8'd0, 3'd1, 210'd0, 13'd0, TOP_UNIT, 9'd0};
 
   // AGES
   // Both sources are aged ahead of the bypass select, which arrives late.
@@ -277,6 +272,14 @@ module lookup
     found_age0        <= bypass ? commit_age0 : read_age0;
     found_age1        <= bypass ? commit_age1 : read_age1;
     found_allowance   <= {3'd0, cfg_max_chunks} - {2'd0, stored_m1_q[15:6]} - 12'd1;
+  end
+
+  // CHECKS
+  // A single-port macro never sees a read and a write in one cycle.
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (~((header_issue | scan_grant) & any_write));
+    end
   end
 
 endmodule

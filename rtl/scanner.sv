@@ -144,7 +144,8 @@ module scanner
   assign victim        = victim_way_q ? record1 : record0;
   assign victim_same   = victim.valid & (victim.stamp == victim_stamp_q);
   assign evict_check   = read_q & read_evict_q;
-  assign evict_blocked = commit_busy | (pending_valid & (pending_set == victim_set_q)) | ~release_room_evict;
+  assign evict_blocked = commit_busy | (pending_valid & (pending_set == victim_set_q))
+                       | ~release_room_evict;
   assign evict_write   = evict_check & victim_same & ~evict_blocked;
   assign evict_set     = victim_set_q;
 

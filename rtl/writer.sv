@@ -6,6 +6,7 @@ module writer
   input  logic         rst,
   input  logic         scan_en,
   input  logic         even,
+  input  logic         emitter_idle,
 
   // fragment beats leaving the parse register
   input  logic         present,        // a fragment beat leaves if the writer accepts
@@ -161,14 +162,15 @@ module writer
                                 | (take & beat_eop & beat_fault));
 
   // A new beat may fill the staging registers while the held chunk is written, which is sure
-  // only in an even cycle, because the writer wins the pair then. Two halves of different
-  // chunks on one beat are taken over two cycles.
+  // in an even cycle, because the writer wins the pair then, and in any cycle in which the
+  // emitter reads nothing. Two halves of different chunks on one beat are taken over two
+  // cycles.
   logic held_leaves;
   logic written;
   logic blocked;
 
   assign written      = pending_q & number_valid_q & chunk_grant;
-  assign held_leaves  = pending_q & number_valid_q & even;
+  assign held_leaves  = pending_q & number_valid_q & (even | emitter_idle);
   assign blocked      = pending_q & ~held_leaves;
   assign step         = present & ~blocked;
   assign double_chunk = step & half_a_valid & half_b_valid & index_odd & ~split_q;

@@ -333,6 +333,48 @@ task automatic case_long_datagrams(int count, int pieces);
   got = {};
 endtask
 
+// The top-level fragment-rate shape: 24-byte header and 40 bytes, then 32-byte header and 32.
+task automatic case_rate_shape(int count);
+  frame_t frames[$];
+  int start, stop;
+  for (int k = 0; k < count; k++) begin
+    datagram_t d = make_datagram(6, 7500 + k, 72, 2, 700 + k, 16'(k));
+    bytes_t f;
+    frame_t fr;
+    d.cuts = {0, 5};
+    fr.data = fragment_bytes(d, 0); fr.sa = d.sa; frames.push_back(fr);
+    fr.data = ipv4(8, 32 + 32, d.id, 0, 5, d.proto, d.src, d.dst, slice(d.payload, 40, 32));
+    frames.push_back(fr);
+  end
+  start = $time;
+  foreach (frames[i]) send(frames[i].data, frames[i].sa);
+  stop = $time;
+  $display("rate shape: %0d fragments in %0d cycles, %.1f cycles per 100", frames.size(), stop - start,
+           100.0 * real'(stop - start) / real'(frames.size()));
+  idle(300);
+  got = {};
+endtask
+
+// 92-byte fragments of long datagrams, so the emitter is mostly idle while they arrive.
+task automatic case_writer_rate(int count, int pieces);
+  frame_t frames[$];
+  int start, stop;
+  for (int k = 0; k < count; k++) begin
+    datagram_t d = make_datagram(5, 7800 + k, 72 * pieces, pieces, 800 + k, 16'(k));
+    for (int p = 0; p < pieces; p++) d.cuts[p] = 9 * p;
+    for (int p = 0; p < pieces; p++) begin
+      frame_t f; f.data = fragment_bytes(d, p); f.sa = d.sa; frames.push_back(f);
+    end
+  end
+  start = $time;
+  foreach (frames[i]) send(frames[i].data, frames[i].sa);
+  stop = $time;
+  $display("92-byte fragments in datagrams of %0d: %.3f beats per cycle", pieces,
+           3.0 * real'(frames.size()) / real'(stop - start));
+  idle(400);
+  got = {};
+endtask
+
 task automatic case_timeout();
   datagram_t d;
   int t0 = n_ev_timeout;
@@ -491,14 +533,14 @@ task automatic case_starved_scanner();
   if (free_chunks != 512 || active_contexts != 0) begin $display("FAIL starved end: free %0d active %0d", free_chunks, active_contexts); errors++; end
 endtask
 
-// SHARED SETS, POOL LIMITS, STRESS AND RESET
-task automatic case_shared_set();
+// ONE SET, POOL LIMITS, STRESS AND RESET
+task automatic case_same_set();
   datagram_t x, y;
   x = make_datagram(5, 8000, 64, 4, 400, 16'h0080);
   y = x;
   y.id = x.id ^ 16'h0041;
   y.payload = pattern(64, 401);
-  if (set_of(x) != set_of(y)) begin $display("FAIL shared set: sets differ"); errors++; end
+  if (set_of(x) != set_of(y)) begin $display("FAIL same set: sets differ"); errors++; end
   // one-beat fragments of the two datagrams alternate back to back
   for (int p = 0; p < 4; p++) begin
     send(fragment_bytes(x, p), x.sa);
@@ -511,9 +553,9 @@ task automatic case_shared_set();
     while (got.size() != 0) begin
       packet_t p = got.pop_front();
       if (p.data == ex || p.data == ey) seen++;
-      else begin $display("FAIL shared set: wrong datagram"); errors++; end
+      else begin $display("FAIL same set: wrong datagram"); errors++; end
     end
-    if (seen != 2) begin $display("FAIL shared set: %0d of 2", seen); errors++; end
+    if (seen != 2) begin $display("FAIL same set: %0d of 2", seen); errors++; end
   end
 endtask
 
@@ -653,13 +695,16 @@ task automatic run_cases();
   case_burst(64, 4, 4);
   case_burst(64, 8, 5);
   case_long_datagrams(4, 30);
+  case_writer_rate(2, 40);
+  case_rate_shape(16);
+  case_rate_shape(100);
   case_timeout();
   case_evict_inflight();
   case_set_full();
   case_max_chunks();
   case_pressure();
   case_starved_scanner();
-  case_shared_set();
+  case_same_set();
   case_pool_limits();
   case_stress(300, 7, 2);
   case_stress(60, 8, 300);
