@@ -491,6 +491,7 @@ module fre #(
   merge u_merge (
     .clk           (core_clock),
     .rst           (core_reset),
+    .test_enable   (scan_en),
     .lane_reset    (core_lane_reset_q),
     .head_valid    (head_valid),
     .head_has_last (head_has_last),

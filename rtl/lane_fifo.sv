@@ -184,31 +184,40 @@ module lane_fifo #(
   );
 
   // READ POINTERS
+  // The entry at the read pointer is fetched into a head register as soon as the synchronized
+  // write pointer shows it, so the storage select and the merge's lane select sit in separate
+  // cycles. The entry is free again once fetched.
   logic [PW-1:0]    read_pointer_q;
-  logic [PW-1:0]    read_end_q;     // end beats read
+  logic [DEPTH-1:0] read_slot_q;    // one-hot copy of the pointer's slot
+  logic [PW-1:0]    read_end_q;     // end beats popped
   logic             has_last_q;
   logic             at_level_q;
-  logic [WIDTH-1:0] head;
+  logic             stored;
+  logic             fetch;
   logic             pop_end;
   logic [PW-1:0]    read_pointer_next;
   logic [PW-1:0]    read_end_next;
   logic [PW-1:0]    fill;
   logic [PW-1:0]    ends;
+  logic             head_valid_q;
+  logic [WIDTH-1:0] head_word_q;
 
-  assign head = entries[slot_of(read_pointer_q)];
-  assign read_valid = (write_gray_sync != read_gray_q);
-  assign pop_end = read_pop & head[1];
-  assign read_pointer_next = read_pop ? advance(read_pointer_q) : read_pointer_q;
+  assign stored = (write_gray_sync != read_gray_q);
+  assign fetch = stored & (~head_valid_q | read_pop);
+  assign pop_end = read_pop & head_word_q[1];
+  assign read_pointer_next = fetch ? advance(read_pointer_q) : read_pointer_q;
   assign read_end_next = pop_end ? advance(read_end_q) : read_end_q;
 
   // The end count crosses on its own synchronizer and can lag the pointer, so a count that
   // the read side has passed shows as a distance above the depth and means no last beat.
+  // The head register holds one beat beyond the storage, so up to DEPTH + 1 ends are real.
   assign fill = distance(from_gray(write_gray_sync), read_pointer_q);
   assign ends = distance(from_gray(end_gray_sync), read_end_q);
 
   always_ff @(posedge read_clk) begin
     if (read_rst) begin
       read_pointer_q <= '0;
+      read_slot_q <= DEPTH'(1);
       read_gray_q <= '0;
       read_end_q <= '0;
       has_last_q <= 1'b0;
@@ -216,20 +225,54 @@ module lane_fifo #(
       read_open_q <= 1'b0;
     end else begin
       read_pointer_q <= read_pointer_next;
+      if (fetch) begin
+        read_slot_q <= {read_slot_q[DEPTH-2:0], read_slot_q[DEPTH-1]};
+      end
       read_gray_q <= to_gray(read_pointer_next);
       read_end_q <= read_end_next;
-      has_last_q <= pop_end ? (ends >= PW'(2)) && (ends <= FULL + 1'b1) : (ends >= PW'(1)) && (ends <= FULL);
-      at_level_q <= read_pop ? (fill > LEVEL) : (fill >= LEVEL);
+      has_last_q <= pop_end ? (ends >= PW'(2)) && (ends <= FULL + 1'b1) : (ends >= PW'(1)) && (ends <= FULL + 1'b1);
+      at_level_q <= fetch ? (fill > LEVEL) : (fill >= LEVEL);
       read_open_q <= init_done;
     end
   end
 
-  assign read_data = head[279:24];
-  assign read_sa = head[23:8];
-  assign read_empty = head[7:3];
-  assign read_error = head[2];
-  assign read_eop = head[1];
-  assign read_sop = head[0];
+  // HEAD REGISTER
+  logic [WIDTH-1:0] slot_word;
+  logic             head_clk;
+
+  always_comb begin
+    slot_word = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      slot_word = slot_word | (entries[entry] & {WIDTH{read_slot_q[entry]}});
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_rst) begin
+      head_valid_q <= 1'b0;
+    end else if (fetch | read_pop) begin
+      head_valid_q <= fetch;
+    end
+  end
+
+  clock_gate u_head_clock_gate (
+    .clk         (read_clk),
+    .enable      (fetch),
+    .test_enable (test_enable),
+    .clk_gated   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_word_q <= slot_word;
+  end
+
+  assign read_valid = head_valid_q;
+  assign read_data = head_word_q[279:24];
+  assign read_sa = head_word_q[23:8];
+  assign read_empty = head_word_q[7:3];
+  assign read_error = head_word_q[2];
+  assign read_eop = head_word_q[1];
+  assign read_sop = head_word_q[0];
   assign read_has_last = has_last_q;
   assign read_at_level = at_level_q;
 

@@ -2,6 +2,7 @@
 module merge (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
 
   // lane FIFO heads
   input  logic [3:0]       lane_reset,     // read side of the lane is in reset
@@ -32,16 +33,13 @@ module merge (
   output logic [3:0]       lane_error
 );
 
-  logic         valid_q;
-  logic [255:0] data_q;
-  logic         sop_q;
-  logic         eop_q;
-  logic [4:0]   empty_q;
-  logic         error_q;
-  logic [15:0]  sa_q;
-  logic [1:0]   lane_q;
-  logic         open_q;       // a packet from lane_q has started and not ended
-  logic         cut_q;        // that lane was reset before the packet ended
+  localparam int WIDTH = 282;          // data, SA, empty, error, end, start and lane
+
+  logic        skid_valid_q;
+  logic [1:0]  lane_q;      // lane of the last beat taken
+  logic        open_q;      // a packet from lane_q has started and not ended
+  logic        cut_q;       // that lane was reset before the packet ended
+  logic [15:0] sa_q;        // SA of that packet
 
   // ELIGIBLE LANES
   // A lane is served when it holds a whole packet end or has reached its pause level, so a
@@ -65,92 +63,140 @@ module merge (
     end
   end
 
-  // TRANSFER
-  logic       load;
-  logic       abort;
-  logic       take;
-  logic [1:0] source;
+  // TAKE FROM THE LANES
+  // Beats are taken whenever the skid register is empty, which is known from registers
+  // alone, so nothing on this side waits for the core's ready.
+  logic             space;
+  logic             abort;
+  logic             take;
+  logic             arrive;
+  logic [1:0]       source;
+  logic [WIDTH-1:0] arriving;
 
-  assign load = ~valid_q | in_ready;
+  assign space = ~skid_valid_q;
   assign abort = open_q & (cut_q | lane_reset[lane_q]);
   assign source = open_q ? lane_q : pick;
-  assign take = load & ~abort & (open_q ? head_valid[lane_q] : pick_any);
+  assign take = space & ~abort & (open_q ? head_valid[lane_q] : pick_any);
+  assign arrive = take | (space & abort);
 
   always_comb begin
     head_pop = 4'b0000;
     head_pop[source] = take;
   end
 
+  // The end beat made for a reset lane carries one zero byte and keeps the packet's SA.
+  always_comb begin
+    if (abort) begin
+      arriving = {256'd0, sa_q, 5'd31, 1'b1, 1'b1, 1'b0, lane_q};
+    end else begin
+      arriving = {head_data[source], head_sa[source], head_empty[source], head_error[source],
+                  head_eop[source], head_sop[source], source};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_q <= 1'b0;
       open_q <= 1'b0;
       cut_q <= 1'b0;
       lane_q <= 2'd3;
-    end else begin
-      if (load) begin
-        valid_q <= take | abort;
-      end
-      if (load & abort) begin
-        open_q <= 1'b0;
-        cut_q <= 1'b0;
-      end else if (take) begin
-        open_q <= ~head_eop[source];
-        lane_q <= source;
-      end else if (abort) begin
-        cut_q <= 1'b1;
-      end
-    end
-  end
-
-  // The end beat made for a reset lane carries one zero byte and keeps the packet's SA.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sop_q <= 1'b0;
-      eop_q <= 1'b0;
-      empty_q <= 5'd0;
-      error_q <= 1'b0;
-    end else if (load & abort) begin
-      sop_q <= 1'b0;
-      eop_q <= 1'b1;
-      empty_q <= 5'd31;
-      error_q <= 1'b1;
+    end else if (space & abort) begin
+      open_q <= 1'b0;
+      cut_q <= 1'b0;
     end else if (take) begin
-      sop_q <= head_sop[source];
-      eop_q <= head_eop[source];
-      empty_q <= head_empty[source];
-      error_q <= head_error[source];
+      open_q <= ~head_eop[source];
+      lane_q <= source;
+    end else if (abort) begin
+      cut_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load & abort) begin
-      data_q <= '0;
-    end else if (take) begin
-      data_q <= head_data[source];
+    if (take) begin
       sa_q <= head_sa[source];
     end
   end
 
-  assign in_valid = valid_q;
-  assign in_data = data_q;
-  assign in_sop = sop_q;
-  assign in_eop = eop_q;
-  assign in_empty = empty_q;
-  assign in_error = error_q;
-  assign in_sa = sa_q;
-  assign in_lane = lane_q;
+  // OUTPUT AND SKID REGISTERS
+  // The core's ready only loads the output register. A beat that arrives while the output
+  // is held goes to the skid register, which fills whenever it is empty.
+  logic             out_valid_q;
+  logic [9:0]       out_flags_q;   // empty, error, end, start and lane
+  logic [271:0]     out_word_q;    // data and SA
+  logic [WIDTH-1:0] skid_q;
+  logic [WIDTH-1:0] next_out;
+  logic             out_load;
+  logic             out_clk;
+  logic             skid_clk;
+
+  assign out_load = in_ready | ~out_valid_q;
+  assign next_out = skid_valid_q ? skid_q : arriving;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid_q <= skid_valid_q | arrive;
+      end
+      skid_valid_q <= ~out_load & (skid_valid_q | arrive);
+    end
+  end
+
+  // The flags are reset and cleared without a beat, so that the core never sees them unknown.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_flags_q <= '0;
+    end else if (out_load) begin
+      out_flags_q <= (skid_valid_q | arrive) ? next_out[9:0] : 10'd0;
+    end
+  end
+
+  clock_gate u_out_clock_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .clk_gated   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_word_q <= next_out[281:10];
+  end
+
+  clock_gate u_skid_clock_gate (
+    .clk         (clk),
+    .enable      (space),
+    .test_enable (test_enable),
+    .clk_gated   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= arriving;
+  end
+
+  assign in_valid = out_valid_q;
+  assign in_data = out_word_q[271:16];
+  assign in_sa = out_word_q[15:0];
+  assign in_empty = out_flags_q[9:5];
+  assign in_error = out_flags_q[4];
+  assign in_eop = out_flags_q[3];
+  assign in_sop = out_flags_q[2];
+  assign in_lane = out_flags_q[1:0];
 
   // COUNTER EVENTS
+  // Packets are counted as their end beat is taken from the lane, since every beat taken
+  // reaches the core.
   logic finish;
+  logic finish_error;
 
-  assign finish = valid_q & in_ready & eop_q;
+  assign finish = (take & head_eop[source]) | (space & abort);
+  assign finish_error = abort | head_error[source];
 
   always_comb begin
     lane_packet = 4'b0000;
     lane_error = 4'b0000;
-    lane_packet[lane_q] = finish;
-    lane_error[lane_q] = finish & error_q;
+    lane_packet[source] = finish;
+    lane_error[source] = finish & finish_error;
   end
 
 endmodule
