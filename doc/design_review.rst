@@ -33,8 +33,9 @@ are runs of the testbench.
      - serious
      - The cluster's stop distance is stated as four words, and
        ``PAUSE_LEVEL`` (4) is derived from it, the write-side stages and the
-       pause register for 33 to 40-byte packets. Depths 6 and 12 are shown
-       to work.
+       pause register. It covers every legal stream of any packet size, with
+       a beat to spare for packets of 20 bytes or more. Depths 6 and 12 are
+       shown to work.
      - ``test=lanes``, 20 and 40-byte packets against a cluster that sends
        exactly four more words, with the lane FIFO's assertion that no beat
        finds it full

@@ -5,7 +5,7 @@ The block ``fre`` is one slice of the inner-fragment reassembly engine of the
 IPsec gateway. The chip has four slices, one behind each decrypt cluster, for
 800 Gb/s of ESP tunnel traffic. A slice receives decrypted inner IPv4 packets
 on four 72-bit lanes at 800 MHz, merges them at packet boundaries into one
-256-bit pipeline at 1.0 GHz, reassembles fragmented datagrams in a shared
+256-bit pipeline at 1.0 GHz, reassembles fragmented datagrams in a common
 chunk buffer and sends whole packets and datagrams to the rules engine on one
 valid and ready stream. Unfragmented packets pass through.
 
@@ -102,9 +102,8 @@ by query.
    * - chunk buffer
      - ``fakeram7_256x256``
      - ``u_chunk0`` .. ``u_chunk3``
-     - 512 chunks of 64 bytes in two pairs. Chunk ``c`` lives in pair
-       ``c[8]`` at row ``c[7:0]``. The pair's first macro (``u_chunk0``,
-       ``u_chunk2``) holds bytes 0 to 31 and the second bytes 32 to 63.
+     - 512 chunks of 64 bytes in two pairs, each chunk split over the two
+       macros of its pair
    * - keys
      - ``fakeram7_64x256``
      - ``u_key0``, ``u_key1``
@@ -127,22 +126,21 @@ by query.
      - circular queue of 512 chunk numbers, four a word
 
 The writer writes a whole chunk into one pair in one cycle, and the emitter
-reads a whole chunk from one pair. Either may use any cycle in which the other
-is not on the same pair. When both want one pair, the writer wins in even
-cycles and the emitter in odd cycles. Each is then sure of one chunk every two
-cycles, which is one beat a cycle with full chunks, and the free cycles serve
-partly filled chunks (a 92-byte fragment is three beats and two chunks).
+reads a whole chunk from one pair. They use the pairs freely and settle a
+clash on one pair by the phase of the cycle, as the core pipeline below gives
+in detail. Each is then sure of one chunk every two cycles, which is one beat
+a cycle with full chunks, and the cycles in which they address different pairs
+serve partly filled chunks (a 92-byte fragment is three beats and two chunks).
+A strict split of the cycles would hold such fragments to 0.75 beats a cycle.
 
 The key, context and hole macros are single-port, and every fragment reads
-and writes each of them once. Reads are issued in even cycles and writes in
-odd cycles, so a read and a write never meet on one macro. A header that
-arrives in an odd cycle waits one cycle. The scanner reads in even cycles that
-no header uses, and every write, evictions included, goes through the commit
-stage in an odd cycle.
+and writes each of them once. A fragment two cycles behind another would
+read the macros in the cycle of the first one's commit, so reads and writes
+take alternate cycles by the phase rule of the core pipeline. Every write,
+evictions included, goes through the commit stage.
 
-After a chip reset an initialisation sequence clears the 64 context words and
-fills the free list with the 512 chunk numbers. The lanes stay paused until it
-ends.
+After a chip reset an initialisation sequence clears the context words and
+fills the free list. The lanes stay paused until it ends.
 
 The fakeram views are abstracts with a typical-only timing model. Every figure
 below that rests on them (SRAM timing, power and the hold buffers at their
@@ -339,7 +337,7 @@ accepted range work.
   write side for about 6 to 8 ns, through the write pointer's synchronizer,
   the pop and the read pointer's synchronizer and register, which is up to two
   beats at the lane rate. A lane that the merge is serving can therefore touch
-  its pause level and be stopped briefly, so at depth 6 a served lane can run
+  its pause level and be stopped for a moment, so at depth 6 a served lane can run
   below its full rate. No beat is lost. A bench of the lane path alone, run
   during design and not kept in the repository, measured about 95% of the
   lane rate for one lane at depth 6.
@@ -399,7 +397,7 @@ So the slice carries about 60 Gb/s at depth 8 and 65 Gb/s at depth 12 at
 best, against the 200 Gb/s that is its quarter of the chip. The same bench of
 the lane path measured 52, 55 and 61 Gb/s at depths 6, 8 and 12 with four lanes
 of 1,500-byte packets, close to the right-hand column. Depth 6 can be
-lower still, since a served lane may be stopped briefly. No depth from 6 to 12
+lower still, since a served lane may be stopped for a moment. No depth from 6 to 12
 and no merge at packet boundaries removes this, because hiding a lane's rate
 needs whole-packet buffering of about 50 beats a lane. The conflict is left
 open with the chip team. The throughput targets, which are in bursts, hold at
@@ -409,12 +407,10 @@ rate.
 Eviction
 --------
 
-The scanner reads the context words in turn, in even cycles that no header
-uses. It evicts every context older than ``TIMEOUT`` ticks. It also records
-the oldest valid context of each pass, and evicts that one when free chunks
-fall below ``LOW_WATER``, when active contexts rise above ``HIGH_WATER``, or
-when a fragment has been discarded for lack of chunks. It evicts one context
-at a time and repeats while the pressure lasts.
+The scanner evicts every context older than ``TIMEOUT``, and while free
+chunks or contexts run short it evicts the oldest context, one at a time. The
+rules are in ``doc/interface.rst`` and the mechanism is in the core pipeline
+above.
 
 Oldest-first eviction follows "Evaluation of Real-Time Interconnection
 Networks", section 3, where giving the longest-waiting packet the highest
@@ -432,41 +428,29 @@ is older than ``MIN_AGE``, and is discarded otherwise. ``MIN_AGE`` keeps a
 burst of new datagrams in one set from evicting each other before any could
 complete.
 
-An eviction is a write of the context word, so it goes through the commit
-stage like a fragment's update. Two rules keep it from being undone or from
-undoing a later change.
+Two hazards shaped the scanner.
 
-* A fragment's context word is built when its header is looked up and written
-  when its last beat commits, which for a 1,500-byte fragment is about
-  235 cycles later. The merge takes one packet at a time, so between the two
-  no other fragment can touch the set, but the scanner can. An eviction whose
-  set matches a fragment between lookup and commit is therefore held back.
-  After that commit the scanner reads the set again (through the bypass),
-  checks that the victim's valid bit and age stamp are unchanged, and only
-  then evicts it and frees its chain. A victim that has changed is left for
-  the next pass.
-* The scanner's reads and writes must not starve. Four lanes of 28-byte
-  fragments (one beat and five lane words each) offer 0.64 fragments a cycle,
-  above the 0.5 that the core accepts, so a header can take every even cycle.
-  After a fixed number of refused slots in a row, headers wait until the
-  scanner has had its read, and likewise until its eviction has had its write
-  slot. The scanner's wait for a slot is then at most that limit, and an
-  eviction is served within a bounded time whatever the traffic.
+* A fragment's update is built at its lookup and written at its commit, which
+  for a 1,500-byte fragment is about 235 cycles later. The merge takes one
+  packet at a time, so no other fragment can touch the set in between, but an
+  eviction can, and the commit would then revive the evicted context. Every
+  eviction of the set is therefore held back until that commit, and the
+  victim must still be unchanged when it goes.
+* The scanner reads only in even cycles that no header uses. Four lanes of
+  28-byte fragments (one beat and five lane words each) offer 0.64 fragments
+  a cycle, above the 0.5 that the core accepts, so headers can take every even
+  cycle and evictions would stop. After a fixed number of refused slots in a
+  row, headers wait until the scanner has been served, so an eviction is
+  served within a bounded time whatever the traffic.
 
-The limit must be longer than any burst at the target rate, or the burst
-loses a slot and the fragment-rate target is missed by the scanner's own
-slots. Sustained 64-byte fragments from four lanes offer 0.36 fragments a
-cycle and leave even cycles free, but a backlog of ``2 * LANE_FIFO_DEPTH``
-fragments in the lane FIFOs drains at 0.5 while the lanes refill at 0.36. Such
-a burst lasts about ``2 * LANE_FIFO_DEPTH / 0.14`` cycles, which is up to
-86 even slots at depth 12. We therefore want a limit of 128 refused even
-cycles. With it, 28-byte fragments at 0.64 a cycle keep 128 of every
-129 slots. Under such traffic a pass over the 64 context words takes at most
-about 16,500 cycles, and an eviction whose victim is known waits at most about
-520 cycles for its read and write slots.
-
-Evicted chains are freed by walking their links in cycles that the emitter
-leaves free.
+The refusal limit must be longer than any burst at the target rate, or the
+burst loses a slot to the scanner and misses the fragment rate. Sustained
+64-byte fragments from four lanes offer 0.36 fragments a cycle and leave even
+cycles free, but a backlog of ``2 * LANE_FIFO_DEPTH`` fragments in the lane
+FIFOs drains at 0.5 while the lanes refill at 0.36. Such a burst lasts about
+``2 * LANE_FIFO_DEPTH / 0.14`` cycles, which is up to 86 even slots at depth
+12. The limit of 128 in the core pipeline covers every accepted depth, and
+28-byte fragments at 0.64 a cycle then keep 128 of every 129 slots.
 
 Throughput and latency
 ----------------------
@@ -826,7 +810,7 @@ SRAM figure here is an estimate.
      - 80
      - 80
      - 80
-   * - OCV on the clock paths that are not shared
+   * - OCV on the clock paths that are not common
      - 15
      - 15
      - 15
@@ -911,33 +895,11 @@ inside the 80 ps skew limit.
      - 28% of cells
      - LVT flops and clock buffers, SLVT only on paths that need it
 
-.. list-table::
-   :header-rows: 1
-
-   * - latency step, last beat to first egress beat
-     - cycles
-   * - parse
-     - 1
-   * - SRAM phase wait
-     - 1
-   * - lookup and hole merge
-     - 2
-   * - commit
-     - 1
-   * - completion queue
-     - 1
-   * - chunk read and SRAM
-     - 2
-   * - realign
-     - 2
-   * - egress register
-     - 1
-   * - total, with no reserve
-     - 11
-
-The latency budget has no reserve, so the cycle accounting of the core
-pipeline above is binding. An unfragmented packet is sent cut through and is
-not held to it.
+The latency budget of 11 cycles, from a datagram's last beat out of the merge
+to its first egress beat, is divided step by step in the cycle accounting
+of the core pipeline above, with the RTL's count beside each step. It has no
+reserve, so that accounting is binding. An unfragmented packet is sent cut
+through and is not held to it.
 
 The size is estimated from the first synthesized count ``S`` at depth 8. The
 flow adds cells after synthesis, so the placed count is larger. Tap, end-cap

@@ -276,4 +276,22 @@ module lane_fifo #(
   assign read_has_last = has_last_q;
   assign read_at_level = at_level_q;
 
+  // CHECKS
+  // With the stated stop distance no beat finds the FIFO full. The flag only keeps the check quiet before the first reset.
+  logic write_reset_seen;
+
+  initial write_reset_seen = 1'b0;
+
+  always_ff @(posedge write_clk) begin
+    if (write_rst) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (~write_rst & write_reset_seen) begin
+      assert (~(write_valid & ~write_accept));
+    end
+  end
+
 endmodule
