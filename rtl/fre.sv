@@ -1,6 +1,6 @@
 // Fragment reassembly engine slice with four receive lanes.
 module fre #(
-  parameter int LANE_FIFO_DEPTH = 8
+  parameter int LANE_FIFO_DEPTH = 6
 ) (
   // lanes
   input  logic         rx_fclk0,
