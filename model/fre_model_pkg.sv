@@ -182,11 +182,10 @@ package fre_model_pkg;
     bit        reassembled;
     bit        error;
     byte_q_t   data;
-    bit        loose;          // only a prefix of min_match bytes is known
-    int        min_match;
-    int        max_length;
+    byte_q_t   full;           // the packet as sent, for one that a reset may cut
+    byte_q_t   pad;            // bytes after the end in its last lane word, as received
     bit        optional;       // may be missing
-    bit        uncertain;      // exact, or cut with its error flag
+    bit        uncertain;      // as sent, or cut by a lane reset
     int        chunks;         // chunks held until it leaves
     int        set;
     int        tag;
@@ -202,9 +201,6 @@ package fre_model_pkg;
       sa = 0;
       reassembled = 0;
       error = 0;
-      loose = 0;
-      min_match = 0;
-      max_length = 0;
       optional = 0;
       uncertain = 0;
       chunks = 0;
@@ -262,6 +258,7 @@ package fre_model_pkg;
     bit        in_packet;
     bit [15:0] sa;
     byte_q_t   bytes;
+    byte_q_t   pad;
     bit        error;
     fre_packet meta;
     bit        uncertain;
@@ -295,7 +292,6 @@ package fre_model_pkg;
     int          held_chunks;   // chunks of completed datagrams not yet sent
     fre_receiver receiver[4];
     bit          pressure_request;
-    int          zombies;
 
     // expectations
     fre_expect   bypass_queue[4][$];
@@ -334,7 +330,6 @@ package fre_model_pkg;
       free_chunks = CHUNK_COUNT;
       held_chunks = 0;
       pressure_request = 0;
-      zombies = 0;
       for (int l = 0; l < 4; l++) begin
         receiver[l].in_packet = 0;
         receiver[l].uncertain = 0;
@@ -353,7 +348,7 @@ package fre_model_pkg;
       if (rx.in_packet) begin
         rx.in_packet = 0;
         rx.uncertain = 1;
-        deliver(lane, rx, 1, rx.bytes.size() + 8);
+        deliver(lane, rx, 1);
       end
       foreach (bypass_queue[lane][i]) begin
         fre_expect e;
@@ -361,7 +356,6 @@ package fre_model_pkg;
         if (!e.optional) begin
           e.optional = 1;
           e.uncertain = 1;
-          e.max_length = e.data.size() + 32;
           count_low[REG_LANE_PACKETS + lane] = count_low[REG_LANE_PACKETS + lane] - 1;
           count_low[REG_BYPASS_PACKETS] = count_low[REG_BYPASS_PACKETS] - 1;
           if (e.error) count_low[REG_LANE_ERRORS + lane] = count_low[REG_LANE_ERRORS + lane] - 1;
@@ -438,7 +432,7 @@ package fre_model_pkg;
       if (^word == 1'b0) begin
         if (rx.in_packet) begin
           rx.in_packet = 0;
-          deliver(lane, rx, 1, rx.bytes.size() + 8);
+          deliver(lane, rx, 1);
         end
         return;
       end
@@ -446,7 +440,7 @@ package fre_model_pkg;
         if (rx.in_packet) begin
           rx.in_packet = 0;
           rx.error = 1;
-          deliver(lane, rx, 1, rx.bytes.size());
+          deliver(lane, rx, 1);
         end
         rx.in_packet = 1;
         rx.sa = word[63:48];
@@ -459,49 +453,51 @@ package fre_model_pkg;
       if (!rx.in_packet) return;
       count = word[66] ? int'(word[69:67]) + 1 : 8;
       for (int i = 0; i < count; i++) rx.bytes.push_back(word[63 - 8 * i -: 8]);
+      rx.pad.delete();
+      for (int i = count; i < 8; i++) rx.pad.push_back(word[63 - 8 * i -: 8]);
       if (word[70]) rx.error = 1;
       if (rx.meta != null && rx.meta.uncertain) rx.uncertain = 1;
       if (word[66]) begin
         rx.in_packet = 0;
-        deliver(lane, rx, 0, rx.bytes.size());
+        deliver(lane, rx, 0);
       end
     endfunction
 
-    // The receiver hands a packet to the core. A packet cut by a parity error
-    // holds at least the words before the bad one and at most that word too.
-    function void deliver(int lane, fre_receiver rx, bit cut, int max_bytes);
-      bit      pass_low;
-      bit      pass_high;
-      bit      error;
-      bit      uncertain;
-      byte_q_t longer;
+    // The receiver hands a packet to the core. A packet that the receiver ends
+    // early keeps the whole words received before the fault, with a single
+    // zero byte when they fill their last beat, and one that has no data word
+    // yet is dropped without being counted.
+    function void deliver(int lane, fre_receiver rx, bit cut);
+      bit        error;
+      bit        uncertain;
+      byte_q_t   bytes;
       fre_packet meta;
       meta = rx.meta;
       error = rx.error | cut;
       uncertain = rx.uncertain;
-      pass_low = header_ok(rx.bytes);
-      longer = rx.bytes;
-      while (longer.size() < max_bytes) longer.push_back(8'h00);
-      pass_high = header_ok(longer);
-      if (cut && pass_low != pass_high) uncertain = 1;
-      if (rx.bytes.size() == 0) uncertain = 1;
+      bytes = rx.bytes;
+      if (cut) begin
+        if (bytes.size() == 0) return;
+        if (bytes.size() % 32 == 0) bytes.push_back(8'h00);
+      end
       count(REG_LANE_PACKETS + lane, !uncertain);
       if (error) count(REG_LANE_ERRORS + lane, !uncertain);
       else if (uncertain) count(REG_LANE_ERRORS + lane, 0);
-      if (!pass_low) begin
-        bypass(lane, rx.sa, rx.bytes, 1, cut || rx.bytes.size() == 0, max_bytes, uncertain, meta);
+      if (!header_ok(bytes)) begin
+        bypass(lane, rx.sa, bytes, 1, uncertain, meta);
+        if (!cut) bypass_queue[lane][$].pad = rx.pad;
         return;
       end
-      if (ip_more_fragments(rx.bytes) || ip_offset(rx.bytes) != 0) begin
+      if (ip_more_fragments(bytes) || ip_offset(bytes) != 0) begin
         if (uncertain) begin
           error_uncertain_fragment(meta);
           return;
         end
-        fragment(lane, rx.sa, rx.bytes, error, meta);
+        fragment(lane, rx.sa, bytes, error, meta);
         return;
       end
-      bypass(lane, rx.sa, rx.bytes, error || rx.bytes.size() != ip_total_length(rx.bytes), cut,
-             max_bytes, uncertain, meta);
+      bypass(lane, rx.sa, bytes, error || bytes.size() != ip_total_length(bytes), uncertain, meta);
+      if (!cut) bypass_queue[lane][$].pad = rx.pad;
     endfunction
 
     // A fragment that a reset may or may not have let through leaves its
@@ -516,8 +512,7 @@ package fre_model_pkg;
     endfunction
 
     function void bypass(int lane, bit [15:0] sa, const ref byte_q_t bytes, input bit error,
-                         input bit cut, input int max_bytes, input bit uncertain,
-                         input fre_packet meta);
+                         input bit uncertain, input fre_packet meta);
       fre_expect e;
       e = new();
       e.id = (meta != null) ? meta.id : -1;
@@ -526,17 +521,12 @@ package fre_model_pkg;
       e.reassembled = 0;
       e.error = error;
       e.data = bytes;
+      e.full = (meta != null) ? meta.bytes : bytes;
       e.tag = (meta != null) ? meta.tag : 0;
       e.note = (meta != null) ? meta.note : "";
-      if (cut) begin
-        e.loose = 1;
-        e.min_match = bytes.size();
-        e.max_length = max_bytes + 32;
-      end
       if (uncertain) begin
         e.optional = 1;
         e.uncertain = 1;
-        e.max_length = ((meta != null) ? meta.bytes.size() : max_bytes) + 32;
       end
       if (meta != null) begin
         e.complete_cycle = meta.last_word_cycle;
@@ -610,31 +600,26 @@ package fre_model_pkg;
         created = 1;
       end
 
-      // chunks
-      need = (payload + ((offset == 0) ? ihl * 4 : 0) + 63) / 64;
-      if (need > free_chunks - held_chunks) begin
-        count(REG_FRAGMENTS_NO_CHUNKS);
-        pressure_request = 1;
-        return;
-      end
+      // a new datagram stays aside until its first fragment commits
       if (created) begin
-        way[s][w] = new(key, now_cycle);
-        way[s][w].first_id = (meta != null) ? meta.id : -1;
-        way[s][w].tag = (meta != null) ? meta.tag : 0;
-        way[s][w].datagram = (meta != null) ? meta.datagram : -1;
+        c = new(key, now_cycle);
+        c.first_id = (meta != null) ? meta.id : -1;
+        c.tag = (meta != null) ? meta.tag : 0;
+        c.datagram = (meta != null) ? meta.datagram : -1;
       end
-      c = way[s][w];
+      else c = way[s][w];
 
       // datagram rules
+      need = (payload + ((offset == 0) ? ihl * 4 : 0) + 63) / 64;
       first = offset;
       last = offset + (payload + 7) / 8 - 1;
       if (more && payload % 8 != 0) begin
-        drop(s, w, "payload not a multiple of 8");
+        reject(s, w, created, "payload not a multiple of 8");
         return;
       end
-      if (offset * 8 + payload + (c.have_header ? c.header.size() : 20) > 65535 ||
-          (offset == 0 && c.data_end >= 0 && ihl * 4 + c.data_end > 65535)) begin
-        drop(s, w, "longer than 65535");
+      if (((offset * 8 + payload > c.data_end) ? offset * 8 + payload : c.data_end) +
+          ((offset == 0) ? ihl * 4 : (c.have_header ? c.header.size() : 20)) > 65535) begin
+        reject(s, w, created, "longer than 65535");
         return;
       end
       h = -1;
@@ -642,11 +627,11 @@ package fre_model_pkg;
         if (c.hole_first[i] <= first && last <= c.hole_last[i]) h = i;
       end
       if (h < 0) begin
-        drop(s, w, "overlap");
+        reject(s, w, created, "overlap");
         return;
       end
       if (!more && c.hole_last[h] != TOP_UNIT) begin
-        drop(s, w, "last fragment outside the open hole");
+        reject(s, w, created, "last fragment outside the open hole");
         return;
       end
       for (int i = 0; i < c.hole_first.size(); i++) begin
@@ -666,15 +651,23 @@ package fre_model_pkg;
         end
       end
       if (new_first.size() > MAX_HOLES) begin
-        drop(s, w, "eighth hole");
+        reject(s, w, created, "eighth hole");
         return;
       end
       if (c.chunks + need > int'(max_chunks)) begin
-        drop(s, w, "more chunks than MAX_CHUNKS");
+        reject(s, w, created, "more chunks than MAX_CHUNKS");
+        return;
+      end
+
+      // chunks
+      if (need > free_chunks - held_chunks) begin
+        count(REG_FRAGMENTS_NO_CHUNKS);
+        pressure_request = 1;
         return;
       end
 
       // commit
+      if (created) way[s][w] = c;
       c.hole_first = new_first;
       c.hole_last = new_last;
       c.chunks += need;
@@ -762,6 +755,17 @@ package fre_model_pkg;
     function void datagram_sent(fre_expect e);
       held_chunks -= e.chunks;
       if (held_chunks < 0) report_error("more chunks sent than held");
+    endfunction
+
+    // A rule drops the datagram; one that the fragment would have opened is
+    // counted as dropped too.
+    function void reject(int s, int w, bit created, string why);
+      if (!created) begin
+        drop(s, w, why);
+        return;
+      end
+      if (verbose) $display("[%0t] model drops a new datagram in set %0d: %s", $realtime, s, why);
+      count(REG_DATAGRAMS_DROPPED);
     endfunction
 
     function void drop(int s, int w, string why);

@@ -43,6 +43,7 @@ module xprop_tb;
   int samples = 0;
   bit watching = 1'b0;
   int bus_unknown = 0;
+  int egress_beats = 0;
 
   always @(negedge core_clk) begin
     if (watching) begin
@@ -53,6 +54,8 @@ module xprop_tb;
             first[index] = $realtime;
           unknown[index]++;
         end
+      if (eg_valid === 1'b1 && eg_ready === 1'b1)
+        egress_beats++;
       if (eg_valid === 1'b1 && $isunknown({eg_empty, eg_sa}))
         bus_unknown++;
     end
@@ -116,6 +119,7 @@ module xprop_tb;
           failed++;
         end else
           $display("pass %s known in all %0d samples", name[index], samples);
+      $display("note: %0d egress beats left during the run (the lane packet is one)", egress_beats);
       if (bus_unknown > 0)
         $display("note: eg_empty or eg_sa held unknown bits in %0d cycles with eg_valid high (not judged)", bus_unknown);
       $display("XPROP %0d %0d", CONTROLS - failed, failed);

@@ -51,6 +51,7 @@ package fre_bench_pkg;
       ack_seen = 1;
       ack_time = $realtime;
       rdata = vif.reg_rdata;
+      if (write && rdata != 0) fail($sformatf("reg_rdata %h during the acknowledge of a write", rdata));
       if (write && model != null && !quiet) model.write_register(addr, wdata);
       #(0.3);
       if (vif.reg_ack === 1'b1 && vif.reg_rdata !== rdata) fail("reg_rdata changed while reg_ack was high");
@@ -704,6 +705,7 @@ package fre_bench_pkg;
                $realtime, packets, beats, last_cycle - release_cycle + 1, calibrated[0],
                calibrated[1], calibrated[2], calibrated[3]);
       $display("FIGURE cycles_per_100_beats %0d", figure);
+      if (figure > 100) fail($sformatf("%0d cycles per 100 beats, above one beat a cycle", figure));
     endtask
 
     // Two-fragment datagrams of 64-byte fragments, dealt to the lanes in the
@@ -803,6 +805,8 @@ package fre_bench_pkg;
       $display("[%0t] fragment backlogs counted from the release to the last beat: %0d cycles per 100 fragments",
                $realtime, int'(100 * literal_sum / (counted_sum + 8)));
       $display("FIGURE cycles_per_100_fragments %0d", figure);
+      if (figure > 200)
+        fail($sformatf("%0d cycles per 100 fragments, below one fragment every two cycles", figure));
     endtask
 
     // Latency of single datagrams in an idle block, by register and at the ports.
@@ -894,6 +898,7 @@ package fre_bench_pkg;
       regs.read(REG_LATENCY_MAX, value);
       if (int'(value) != worst) fail($sformatf("LATENCY_MAX reads %0d, largest LATENCY_LAST %0d", value, worst));
       $display("FIGURE reassembly_latency_cycles %0d", value);
+      if (value > 11) fail($sformatf("reassembly latency %0d cycles, above 11", value));
     endtask
 
     // Long unfragmented packets on every lane, which the merge takes whole.
@@ -1058,6 +1063,51 @@ package fre_bench_pkg;
       end
       settle();
       check_all("after long packets");
+
+      // A packet that trickles in on one lane does not hold the merge while it
+      // has neither its last beat nor the pause level, so short packets on the
+      // other lanes leave first. A long packet ahead of it on the same lane,
+      // held by a stalled egress, makes the merge leave that lane just as the
+      // trickling packet's first beats are in.
+      for (int slow_lane = 0; slow_lane < 4; slow_lane++) begin
+        fre_packet slow;
+        fre_packet lead;
+        longint    slow_first;
+        ready_mode = 3;
+        lead = generator.unfragmented(slow_lane, 16'(16'h1048 + slow_lane), 320);
+        send(lead);
+        slow = generator.unfragmented(slow_lane, 16'(16'h1040 + slow_lane), 600);
+        slow.tag = 5;
+        send(slow);
+        while (!lead.sent) cycles(2);
+        slow_after_words[slow_lane] = 9;
+        slow_gap[slow_lane] = 30;
+        cycles(40);
+        ready_mode = 0;
+        cycles(40);
+        scoreboard.records.delete();
+        for (int l = 0; l < 4; l++) begin
+          if (l != slow_lane) begin
+            for (int i = 0; i < 3; i++)
+              send(generator.unfragmented(l, 16'(16'h1050 + l), urange(20, 32), 5, 5));
+          end
+        end
+        while (!slow.sent) cycles(8);
+        slow_after_words[slow_lane] = 0;
+        settle();
+        slow_first = -1;
+        foreach (scoreboard.records[i])
+          if (scoreboard.records[i].expect_item.id == slow.id) slow_first = scoreboard.records[i].first_cycle;
+        foreach (scoreboard.records[i]) begin
+          fre_record r;
+          r = scoreboard.records[i];
+          if (r.expect_item.id != slow.id && r.expect_item.tag == 5 && slow_first >= 0 &&
+              r.first_cycle > slow_first)
+            fail($sformatf("a short packet of lane %0d waited behind the packet trickling in on lane %0d",
+                           r.expect_item.lane, slow_lane));
+        end
+      end
+      check_all("after packets trickling in");
 
       // back-to-back 20 and 40-byte packets against pause, behind long stalls
       ready_mode = 2;
@@ -1298,6 +1348,36 @@ package fre_bench_pkg;
       end
       check_all("after fragments with short last chunks");
 
+      // Long unfragmented packets on three lanes and an egress slower than
+      // them must leave the emitter its turn, so datagrams wait about one
+      // packet and not until the packets stop.
+      begin
+        real       stop_at;
+        bit [31:0] worst;
+        ready_mode = 1;
+        ready_percent = 15;
+        regs.write(REG_LATENCY_MAX, 0);
+        stop_at = $realtime + 4000.0;
+        while ($realtime < stop_at) begin
+          for (int l = 0; l < 3; l++)
+            if (lane_queue[l].size() < 2) send(generator.unfragmented(l, 16'(16'h2800 + l), 1500));
+          if (lane_queue[3].size() < 2) begin
+            fre_datagram d;
+            d = generator.datagram(16'h2803, 160, 5);
+            send(generator.fragment(d, 3, 0, 80));
+            send(generator.fragment(d, 3, 80, 80));
+          end
+          cycles(20);
+        end
+        settle();
+        ready_mode = 0;
+        regs.read(REG_LATENCY_MAX, worst);
+        $display("[%0t] largest reassembly latency behind long packets at 15%% egress rate: %0d cycles",
+                 $realtime, worst);
+        if (worst > 1500) fail($sformatf("datagrams waited %0d cycles behind unfragmented packets", worst));
+        check_all("after datagrams among long packets");
+      end
+
       // 92-byte fragments out of a backlog
       for (int l = 0; l < 4; l++) begin
         train[l].delete();
@@ -1406,6 +1486,41 @@ package fre_bench_pkg;
       send(generator.fragment(pressure[4], 2, 2560, 1440));
       settle();
       check_all("after completing the youngest");
+
+      // the oldest context can sit in way 1, behind a younger one in way 0
+      begin
+        fre_datagram first;
+        fre_datagram older;
+        fre_datagram younger;
+        fre_datagram other;
+        first = generator.datagram(16'h3250, 300, 5, 12);
+        older = generator.datagram(16'h3251, 300, 5, 12);
+        send(generator.fragment(first, 0, 0, 104));
+        wait_lanes_idle();
+        wait_ticks(3);
+        send(generator.fragment(older, 1, 0, 104));
+        wait_lanes_idle();
+        wait_ticks(3);
+        send(generator.fragment(first, 0, 104, 196));
+        settle();
+        younger = generator.datagram(16'h3252, 300, 5, 12);
+        send(generator.fragment(younger, 2, 0, 104));
+        wait_lanes_idle();
+        wait_ticks(3);
+        other = generator.datagram(16'h3253, 300, 5, 13);
+        send(generator.fragment(other, 3, 0, 104));
+        settle();
+        write_config(REG_HIGH_WATER, 2);
+        cycles(600);
+        model.evict_pressure();
+        check_all("after high water with the oldest in way 1");
+        write_config(REG_HIGH_WATER, 120);
+        send(generator.fragment(younger, 2, 104, 196));
+        send(generator.fragment(other, 3, 104, 196));
+        settle();
+        check_all("after completing the younger contexts");
+        clear_contexts();
+      end
 
       // a timeout in the set of a fragment in flight stands after its commit
       b = generator.datagram(16'h3300, 3000, 5, 9);
@@ -1741,6 +1856,31 @@ package fre_bench_pkg;
       settle();
       check_all("after datagrams in several orders");
 
+      // datagrams past 8 KB, whose holes use the upper offset bits
+      for (int k = 0; k < 3; k++) begin
+        fre_packet order[$];
+        d = generator.datagram(16'(16'h5180 + k), urange(9000, 16000), 5);
+        generator.split(d, k, 800, 1480);
+        order = d.fragments;
+        shuffle(order);
+        foreach (order[i]) send(order[i]);
+        settle();
+      end
+      check_all("after datagrams past 8 KB");
+      d = generator.datagram(16'h5190, 20000, 5);
+      send(generator.fragment(d, 1, 16000, 1480, 1));
+      send(generator.fragment(d, 1, 12000, 1480, 0));
+      send(generator.fragment(d, 1, 8200, 800, 1));
+      settle();
+      clear_contexts();
+      d = generator.datagram(16'h5191, 20000, 5);
+      send(generator.fragment(d, 2, 18520, 1480, 0));
+      send(generator.fragment(d, 2, 9000, 1480, 1));
+      send(generator.fragment(d, 2, 17040, 1480, 0));
+      settle();
+      clear_contexts();
+      check_all("after last fragments past 8 KB");
+
       // a fragment for a dropped datagram starts a new one, which can complete
       d = generator.datagram(16'h5200, 240, 5);
       p = generator.fragment(d, 2, 0, 80);
@@ -1758,7 +1898,7 @@ package fre_bench_pkg;
       int        config_addr[6] = '{REG_AGE_TICK, REG_TIMEOUT, REG_MIN_AGE, REG_LOW_WATER,
                                     REG_HIGH_WATER, REG_MAX_CHUNKS};
       int        config_reset[6] = '{1023, 2000, 16, 32, 120, 448};
-      bit [31:0] config_mask[6] = '{32'hffff, 32'h7fff, 32'hffff, 32'h3ff, 32'hff, 32'h1ff};
+      bit [31:0] config_mask[6] = '{32'hffff, 32'hffff, 32'hffff, 32'h3ff, 32'hff, 32'h1ff};
       start_block();
       ready_mode = 0;
 
@@ -1776,7 +1916,7 @@ package fre_bench_pkg;
 
       // writable fields and the bits outside them
       foreach (config_addr[i]) begin
-        write_config(config_addr[i], 32'hffffffff & ~(config_addr[i] == REG_TIMEOUT ? 32'h8000 : 0));
+        write_config(config_addr[i], 32'hffffffff);
         regs.expect_value(config_addr[i], model.register_value(config_addr[i]), "after all ones");
         write_config(config_addr[i], 32'h5a5a5a5a & config_mask[i] & ~(config_addr[i] == REG_MAX_CHUNKS ? 32'h100 : 0));
         regs.expect_value(config_addr[i], model.register_value(config_addr[i]), "after a pattern");
@@ -1787,6 +1927,8 @@ package fre_bench_pkg;
       regs.expect_value(REG_MAX_CHUNKS, 448, "after writing 448");
       write_config(REG_MAX_CHUNKS, 447);
       regs.expect_value(REG_MAX_CHUNKS, 447, "after writing 447");
+      write_config(REG_MAX_CHUNKS, 32'h200);
+      regs.expect_value(REG_MAX_CHUNKS, 0, "after writing a field value of 0");
       write_config(REG_TIMEOUT, 32767);
       regs.expect_value(REG_TIMEOUT, 32767);
       foreach (config_addr[i]) write_config(config_addr[i], config_reset[i]);
@@ -1970,6 +2112,25 @@ package fre_bench_pkg;
       mixed_burst(3, 4'h0);
       settle();
       check_all("after a chip reset during lane resets");
+
+      // a reset while completed datagrams wait behind a stalled egress
+      ready_mode = 3;
+      for (int l = 0; l < 4; l++) begin
+        for (int i = 0; i < 3; i++) begin
+          fre_datagram d;
+          d = generator.datagram(16'(16'h7300 + 4 * i + l), 200, 5);
+          send(generator.fragment(d, l, 0, 96));
+          send(generator.fragment(d, l, 96, 104));
+        end
+        send(generator.unfragmented(l, 16'(16'h7310 + l), 300));
+      end
+      cycles(600);
+      chip_reset(reset_min_ns);
+      ready_mode = 1;
+      wait_init("after a reset behind a stalled egress");
+      mixed_burst(3, 4'h0);
+      settle();
+      check_all("after a reset behind a stalled egress");
 
       // clusters that keep sending through a chip reset leave nothing behind
       fork

@@ -22,6 +22,7 @@ module fre_egress_sink (
   bit          waiting = 0;       // a beat was offered and not taken
   logic [279:0] offered = '0;
   byte_q_t     bytes;
+  byte_q_t     tail;             // bytes of the last beat after the end
   bit [15:0]   packet_sa = 0;
   bit          packet_reassembled = 0;
   longint      packet_first_cycle = 0;
@@ -123,12 +124,14 @@ module fre_egress_sink (
     packet_beats++;
     count = eg_eop ? 32 - int'(eg_empty) : 32;
     for (int i = 0; i < count; i++) bytes.push_back(eg_data[255 - 8 * i -: 8]);
+    tail.delete();
+    for (int i = count; i < 32; i++) tail.push_back(eg_data[255 - 8 * i -: 8]);
     egress_bytes += count;
     if (eg_eop) begin
       in_packet = 0;
       egress_packets++;
       if (scoreboard != null)
-        scoreboard.packet_out(packet_sa, packet_reassembled, eg_error, bytes, packet_first_cycle,
+        scoreboard.packet_out(packet_sa, packet_reassembled, eg_error, bytes, tail, packet_first_cycle,
                               core_cycle + 1, packet_beats, packet_first_time);
     end
   endfunction

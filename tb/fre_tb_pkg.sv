@@ -402,18 +402,18 @@ package fre_tb_pkg;
       return prefix_equal(data, e.data, data.size());
     endfunction
 
+    // A packet that a reset may have cut leaves as sent, or as whole beats of
+    // it followed by a one-byte beat of zero with the error flag.
     function bit fits(fre_expect e, bit [15:0] sa, bit reassembled, bit error,
-                         const ref byte_q_t data);
+                      const ref byte_q_t data);
       int n;
       if (e.sa != sa || e.reassembled != reassembled) return 0;
-      if (!e.loose && exact(e, error, data)) return 1;
-      if (!e.loose && !e.uncertain) return 0;
-      if (!error || data.size() < 1 || data.size() > e.max_length) return 0;
-      // the beat that ends a cut packet may carry filler
-      n = e.loose ? e.min_match : e.data.size();
-      if (n > (data.size() - 1) / 32 * 32) n = (data.size() - 1) / 32 * 32;
-      if (n > e.data.size()) n = e.data.size();
-      return prefix_equal(data, e.data, n);
+      if (exact(e, error, data)) return 1;
+      if (!e.uncertain) return 0;
+      if (data.size() == e.full.size() && prefix_equal(data, e.full, data.size())) return 1;
+      n = data.size() - 1;
+      if (!error || n % 32 != 0 || data[n] != 8'h00 || n > e.full.size()) return 0;
+      return prefix_equal(data, e.full, n);
     endfunction
 
     // Finds the expectation in a queue, skipping optional ones ahead of it.
@@ -428,7 +428,7 @@ package fre_tb_pkg;
     endfunction
 
     function void packet_out(bit [15:0] sa, bit reassembled, bit error, byte_q_t data,
-                             longint first_cycle, longint last_cycle, int beats,
+                             byte_q_t tail, longint first_cycle, longint last_cycle, int beats,
                              longint first_time);
       fre_expect e;
       bit        in_order;
@@ -472,6 +472,7 @@ package fre_tb_pkg;
         return;
       end
       matched_packets++;
+      if (exact(e, error, data)) check_tail(e, tail);
       if (reassembled) begin
         matched_datagrams++;
         release_expect(e);
@@ -484,6 +485,28 @@ package fre_tb_pkg;
         r.beats = beats;
         r.first_time = first_time;
         records.push_back(r);
+      end
+    endfunction
+
+    // Bytes after the end of the last beat: zero in a datagram, as received
+    // in the last lane word of an unfragmented packet.
+    function void check_tail(fre_expect e, const ref byte_q_t tail);
+      if (e.reassembled) begin
+        foreach (tail[i]) begin
+          if (tail[i] != 8'h00) begin
+            fail($sformatf("%s has %02x past its end", e.describe(), tail[i]));
+            return;
+          end
+        end
+      end
+      else begin
+        for (int i = 0; i < e.pad.size() && i < tail.size(); i++) begin
+          if (tail[i] != e.pad[i]) begin
+            fail($sformatf("%s has %02x past its end where %02x was received", e.describe(),
+                           tail[i], e.pad[i]));
+            return;
+          end
+        end
       end
     endfunction
 
