@@ -18,12 +18,13 @@ holes is queued for the emitter.
      - function
    * - ``parse``
      - ``rtl/parse.sv``
-     - parse register, header checks decoded on entry, kind of packet, bytes
-       still to come against the total length, empty fragments dropped
+     - parse register, header checks and the writer's header strip decoded
+       on entry, kind of packet, bytes still to come against the total
+       length, empty fragments dropped
    * - ``lookup``
      - ``rtl/lookup.sv``
      - port control of the key, context and hole macros, set read, commit
-       bypass, key compare of both ways, ages
+       bypass, key compare of both ways, hole compares, ages
    * - ``hole_merge``
      - ``rtl/hole_merge.sv``
      - hole select and split, verdict, reservation of free chunks, the commit
@@ -57,6 +58,13 @@ The macro wrappers are ``rtl/sram_chunk.sv``, ``rtl/sram_key.sv``,
 ``clock_gate``, because ASAP7 has no flop with an enable and each such bit
 would otherwise cost a mux.
 
+A register that steers a wide select is kept in several copies, each loaded
+from the same next value and each driving one group of bits. This applies to
+the phase register (one copy a unit), the writer's strip select and staging
+flags, the emitter's pair, held-half and offset selects and the egress
+arbitration state. The copies' blocks carry the ``keep`` attribute, because
+synthesis would otherwise merge them.
+
 Fragment stages
 ~~~~~~~~~~~~~~~
 
@@ -78,15 +86,17 @@ listed here.
    * - ``r``
      - read
      - key, context and hole macros read at the set, the start beat leaves
-       for the writer
+       for the writer, the fragment's last 8-byte unit and the set match of
+       the commit bypass registered
    * - ``r+1``
      - lookup
-     - read data corrected by the commit of this cycle, key compare, ages,
-       fragment extent in 8-byte units
+     - read data corrected by the commit of this cycle, key compare, every
+       hole slot compared with the fragment's extent, ages
    * - ``r+2``
      - merge
-     - hole select and split, datagram rules, verdict, reservation of free
-       chunks, read of the link after the hole's tail
+     - hole select and split from the registered compares, datagram rules,
+       verdict, reservation of free chunks, read of the link after the
+       hole's tail
    * - ``r+3`` or later, odd
      - commit
      - context, hole and key writes, first link write, release and completion
@@ -282,9 +292,11 @@ fragment are written by the writer as it takes each number.
 Hole merge and commit bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the merge cycle every hole in use is compared with the fragment's first
-and last unit at once, together with the split conditions of each hole, and
-the one hole that contains the fragment selects them. The fragment is kept
+In the lookup cycle every slot of the hole word is compared with the
+fragment's first and last unit, for both ways and for the hole word of the
+commit at once, and the results are registered with the word that the key
+compare selects. In the merge cycle the one hole that contains the fragment
+selects its split conditions. The fragment is kept
 only if it lies inside one hole. A last fragment (more-fragments clear) must
 also lie in the hole that reaches unit 8191, and then no upper hole is left.
 The lower part of the hole stays if the fragment starts above its first unit,
@@ -297,7 +309,11 @@ the fragment's set, its whole context word replaces the one read, its hole
 word replaces the hole word of its way, and an allocated key replaces that
 way's key. This covers both a second fragment looking for the context that
 the first one opened two cycles earlier and a fragment of the other way of the
-set, since every write is built from a whole, current context word.
+set, since every write is built from a whole, current context word. The set
+match is registered when the header is issued, from the set that the merge
+stage will hold in the next cycle, and the fragment's key is compared with
+the bypassed key from registers, so the bypass only picks among results
+already formed.
 
 Phase rule
 ~~~~~~~~~~
@@ -306,14 +322,18 @@ The key, context and hole macros are read only in even cycles and written
 only in odd cycles. A header whose cycle in the parse register is odd waits
 one cycle. The scanner uses even cycles that no header uses. Fragment commits
 and evictions are the only writes after initialisation, and a fragment commit
-always has the odd cycle it wants.
+always has the odd cycle it wants. The write address is chosen from the phase
+alone, so it does not wait for an eviction's check of the macro output.
 
 Writer and emitter
 ~~~~~~~~~~~~~~~~~~
 
 The writer keeps each beat, rotated by the header length of non-first
 fragments, and forms each 32-byte half of stored data from the kept beat and
-the next. The last beat can release two halves. When they belong to two
+the next. The rotation is decoded when the start beat enters the parse
+register and is kept for the packet, and the staging registers choose between
+the two halves from registered state only, since every case that a write
+condition excludes leaves the register unloaded. The last beat can release two halves. When they belong to two
 chunks, the beat is taken over two cycles. A completed chunk is always
 written from the staging registers in a later cycle, so no path runs from the
 parse register to the macro pins. A new beat may refill the staging registers
@@ -332,8 +352,8 @@ the same pair in one cycle, the writer wins in even cycles and the emitter in
 odd cycles. The emitter does not read a chunk whose staged data the writer
 has yet to write, nor a link entry that is being written or waits to be.
 
-The emitter reads a chunk and its link entry in one cycle, and returns the
-chunk to the free list in the same cycle. It hands one half a cycle to the
+The emitter reads a chunk and its link entry in one cycle and returns the
+chunk in the same cycle. It hands one half a cycle to the
 realign, the first straight from the macro output and the rest from a
 register. It issues the next read only when nothing will be held when its data
 arrives, and it reads the next datagram's head in the cycle in which the last
@@ -441,12 +461,17 @@ Released chains (head and chunk count) wait in a queue of four. The walk
 takes one chunk every two cycles. In one cycle it reads the chunk's link and
 returns the chunk to the free list, and in the next it follows the link. It
 uses only cycles in which neither a merge nor the emitter needs the link read
-port and the emitter returns no chunk. A walk never reads an entry that is
-being written or waits to be.
+port. A walk never reads an entry that is being written or waits to be.
+
+The free list writes every return one cycle after it is made, from a register
+of the emitter's returns and one of the walk's. Both return a chunk only in a
+cycle in which they read its link, and they never read the link port in the
+same cycle, so the one write port never has two returns at once.
 
 The free chunk count is a register. It drops by a fragment's chunks in its
 merge cycle, rises again when that fragment fails its last-beat checks, and
-rises by one a cycle after each return.
+rises by one a cycle after each return is written, so two cycles after the
+return.
 
 Initialisation
 ~~~~~~~~~~~~~~
@@ -459,6 +484,15 @@ the emitter rarer. ``init_done`` rises after cycle 127, with 512 free chunks,
 the tail at position 512 and the pop position at 0. ``in_ready`` stays low
 until then. The key, hole and link macros need no clearing, because nothing
 reads them for a set before a valid context exists.
+
+Checks
+~~~~~~
+
+The assertions of every unit start after the first core reset, because every
+register is unknown before that. They are enabled by a register that is
+cleared when simulation starts, set by the reset and read by the assertions
+alone, so synthesis removes it. The key, context and hole wrappers assert
+that no cycle both reads and writes their macro.
 
 Measured rates
 ~~~~~~~~~~~~~~

@@ -58,13 +58,12 @@ module egress (
   logic [1:0] queue_write_q;
   logic [2:0] queue_count_q;
   logic       bypass_valid;
-  beat_t      bypass_beat;
+  logic [3:0] entry_eop;
   beat_t      bypass_in;
   logic       bypass_take;
 
   assign bypass_room  = queue_count_q != 3'd4;
   assign bypass_valid = queue_count_q != 3'd0;
-  assign bypass_beat  = queue_q[queue_read_q];
 
   always_comb begin
     bypass_in             = '0;
@@ -105,7 +104,8 @@ module egress (
       entry_q <= bypass_in;
     end
 
-    assign queue_q[i] = entry_q;
+    assign queue_q[i]   = entry_q;
+    assign entry_eop[i] = entry_q.eop;
   end
 
   // ARBITRATION
@@ -113,11 +113,14 @@ module egress (
   logic  owner_bypass_q;
   logic  owner_emitter_q;
   logic  last_emitter_q;
+  logic  owner_bypass_next;
+  logic  owner_emitter_next;
+  logic  last_emitter_next;
   logic  space;
   logic  pick_bypass;
   logic  pick_emitter;
+  logic  chosen_eop;
   beat_t emitter_beat;
-  beat_t chosen;
   logic  load;
 
   always_comb begin
@@ -150,17 +153,28 @@ module egress (
   assign bypass_take  = space & pick_bypass;
   assign emitter_take = space & pick_emitter;
   assign load         = bypass_take | emitter_take;
-  assign chosen       = pick_bypass ? bypass_beat : emitter_beat;
+  assign chosen_eop   = pick_bypass ? entry_eop[queue_read_q] : emitter_eop;
+
+  always_comb begin
+    owner_bypass_next  = owner_bypass_q;
+    owner_emitter_next = owner_emitter_q;
+    last_emitter_next  = last_emitter_q;
+    if (load) begin
+      owner_bypass_next  = bypass_take & ~chosen_eop;
+      owner_emitter_next = emitter_take & ~chosen_eop;
+      last_emitter_next  = emitter_take;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       owner_bypass_q  <= 1'b0;
       owner_emitter_q <= 1'b0;
       last_emitter_q  <= 1'b0;
-    end else if (load) begin
-      owner_bypass_q  <= bypass_take & ~chosen.eop;
-      owner_emitter_q <= emitter_take & ~chosen.eop;
-      last_emitter_q  <= emitter_take;
+    end else begin
+      owner_bypass_q  <= owner_bypass_next;
+      owner_emitter_q <= owner_emitter_next;
+      last_emitter_q  <= last_emitter_next;
     end
   end
 
@@ -171,10 +185,20 @@ module egress (
   beat_t skid_q;
   logic  output_valid_q;
   logic  skid_valid_q;
+  logic  skid_valid_next;
   logic  transfer;
 
   assign space    = ~skid_valid_q;
   assign transfer = output_valid_q & eg_ready;
+
+  always_comb begin
+    skid_valid_next = skid_valid_q;
+    if (~output_valid_q | transfer) begin
+      skid_valid_next = 1'b0;
+    end else if (load) begin
+      skid_valid_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -183,11 +207,81 @@ module egress (
     end else begin
       if (~output_valid_q | transfer) begin
         output_valid_q <= skid_valid_q | load;
-        skid_valid_q   <= 1'b0;
-      end else if (load) begin
-        skid_valid_q <= 1'b1;
+      end
+      skid_valid_q <= skid_valid_next;
+    end
+  end
+
+  // DATA SELECT
+  // Each group of beat bits selects its data with its own copies of the arbitration state
+  // and of the queue's read position, one-hot, so no select drives the whole beat, and the
+  // emitter's beat passes a single select on its way to the output. The skid flag is not
+  // copied, because its next value waits for eg_ready.
+  localparam int BEAT_BITS  = $bits(beat_t);
+  localparam int GROUP_BITS = 75;
+
+  logic [1:0]           queue_read_next;
+  logic [2:0]           queue_count_next;
+  logic [BEAT_BITS-1:0] emitter_bits;
+  logic [BEAT_BITS-1:0] skid_bits;
+  logic [BEAT_BITS-1:0] output_bits;
+  logic [BEAT_BITS-1:0] chosen_bits;
+  logic [3:0][BEAT_BITS-1:0] entry_bits;
+
+  assign queue_read_next  = queue_read_q + {1'b0, bypass_take};
+  assign queue_count_next = queue_count_q + {2'd0, bypass_push} - {2'd0, bypass_take};
+  assign emitter_bits     = emitter_beat;
+  assign skid_bits        = skid_q;
+
+  for (genvar k = 0; k < 4; k++) begin : g_entry_bits
+    assign entry_bits[k] = queue_q[k];
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    localparam int LOW   = GROUP_BITS * g;
+    localparam int WIDTH = (g == 3) ? BEAT_BITS - 3 * GROUP_BITS : GROUP_BITS;
+
+    logic       owner_bypass_copy_q;
+    logic       owner_emitter_copy_q;
+    logic       last_emitter_copy_q;
+    logic       queued_copy_q;
+    logic [3:0] read_copy_q;
+    logic       from_bypass;
+    logic       from_emitter;
+    logic [WIDTH-1:0] head;
+    logic [WIDTH-1:0] held;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        owner_bypass_copy_q  <= 1'b0;
+        owner_emitter_copy_q <= 1'b0;
+        last_emitter_copy_q  <= 1'b0;
+        queued_copy_q        <= 1'b0;
+        read_copy_q          <= 4'b0001;
+      end else begin
+        owner_bypass_copy_q  <= owner_bypass_next;
+        owner_emitter_copy_q <= owner_emitter_next;
+        last_emitter_copy_q  <= last_emitter_next;
+        queued_copy_q        <= queue_count_next != 3'd0;
+        read_copy_q          <= 4'b0001 << queue_read_next;
       end
     end
+
+    // the pick of the arbitration above wherever a beat is loaded
+    assign from_bypass  = owner_bypass_copy_q
+                        | (~owner_emitter_copy_q & queued_copy_q
+                           & (last_emitter_copy_q | ~emitter_valid));
+    assign from_emitter = ~skid_valid_q & ~from_bypass;
+
+    assign head = ({WIDTH{read_copy_q[0]}} & entry_bits[0][LOW +: WIDTH])
+                | ({WIDTH{read_copy_q[1]}} & entry_bits[1][LOW +: WIDTH])
+                | ({WIDTH{read_copy_q[2]}} & entry_bits[2][LOW +: WIDTH])
+                | ({WIDTH{read_copy_q[3]}} & entry_bits[3][LOW +: WIDTH]);
+    assign held = skid_valid_q ? skid_bits[LOW +: WIDTH] : head;
+
+    assign output_bits[LOW +: WIDTH] = from_emitter ? emitter_bits[LOW +: WIDTH] : held;
+    assign chosen_bits[LOW +: WIDTH] = from_bypass ? head : emitter_bits[LOW +: WIDTH];
   end
 
   logic output_load;
@@ -214,7 +308,7 @@ module egress (
   );
 
   always_ff @(posedge clock_output) begin
-    output_q <= skid_valid_q ? skid_q : chosen;
+    output_q <= output_bits;
     if (rst) begin
       output_q.sop         <= 1'b0;
       output_q.eop         <= 1'b0;
@@ -225,7 +319,7 @@ module egress (
   end
 
   always_ff @(posedge clock_skid) begin
-    skid_q <= chosen;
+    skid_q <= chosen_bits;
   end
 
   assign eg_valid       = output_valid_q;

@@ -19,7 +19,11 @@ module emitter
   output logic         read_request,
   output logic [8:0]   read_chunk,
   input  logic         read_grant,
-  input  logic         read_hold,      // chunk or link entry still to be written
+  output logic [8:0]   head_chunk,     // candidates for the next read
+  output logic [8:0]   walk_chunk,
+  input  logic         hold_head,      // candidate's chunk or link entry still to be written
+  input  logic         hold_walk,
+  input  logic [3:0]   hold_link,      // for the next chunk in each entry of the link word
   input  logic [1:0][511:0] chunk_read_data,
   input  logic [63:0]  link_read_data,
 
@@ -46,9 +50,11 @@ module emitter
   logic [1:0]  queue_read_q;
   logic [1:0]  queue_write_q;
   logic [2:0]  queue_count_q;
+  logic [2:0]  queue_count_next;
   logic        queue_pop;
 
-  assign complete_room = queue_count_q <= 3'd2;
+  assign complete_room    = queue_count_q <= 3'd2;
+  assign queue_count_next = queue_count_q + {2'd0, complete} - {2'd0, queue_pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,7 +64,7 @@ module emitter
     end else begin
       queue_read_q  <= queue_read_q + {1'b0, queue_pop};
       queue_write_q <= queue_write_q + {1'b0, complete};
-      queue_count_q <= queue_count_q + {2'd0, complete} - {2'd0, queue_pop};
+      queue_count_q <= queue_count_next;
     end
   end
 
@@ -80,11 +86,12 @@ module emitter
   } tag_t;
 
   logic        walking_q;
+  logic        walking_next;
+  logic        idle_q;
   logic [8:0]  chunk_q;
   logic        follow_q;        // next chunk comes from the link just read
   tag_t        walk_tag_q;
   logic        arriving_q;
-  logic        arriving_pair_q;
   logic [1:0]  arriving_lane_q;
   tag_t        arriving_tag_q;
   link_t       arriving_link;
@@ -92,37 +99,53 @@ module emitter
   logic        start;
   logic        room;
   logic        issue;
+  logic        read_hold;
 
   // The next datagram's head may be read in the cycle in which the last link of the one
   // before arrives.
   logic walk_ending;
 
-  assign idle          = ~walking_q & (queue_count_q == 3'd0);
+  assign idle          = idle_q;
   assign arriving_link = link_read_data[16 * arriving_lane_q +: 16];
   assign walk_ending   = follow_q & arriving_q & arriving_link.last;
   assign start         = (~walking_q | walk_ending) & (queue_count_q != 3'd0);
   assign next_chunk    = start ? queue_head_q[queue_read_q]
                        : (follow_q ? arriving_link.next : chunk_q);
+  assign read_hold     = start ? hold_head : (follow_q ? hold_link[arriving_lane_q] : hold_walk);
   assign read_request  = (start | (walking_q & ~walk_ending)) & room & ~read_hold;
+  assign head_chunk    = queue_head_q[queue_read_q];
+  assign walk_chunk    = chunk_q;
   assign read_chunk    = next_chunk;
   assign issue         = read_request & read_grant;
   assign queue_pop     = start & issue;
   assign push          = issue;
   assign push_chunk    = next_chunk;
 
+  // The idle flag is kept as a register of its own, loaded from the next walk state and
+  // queue count, because the writer uses it early in its cycle.
+  always_comb begin
+    walking_next = walking_q;
+    if (issue) begin
+      walking_next = 1'b1;
+    end else if (follow_q & arriving_q) begin
+      walking_next = ~arriving_link.last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walking_q  <= 1'b0;
       follow_q   <= 1'b0;
       arriving_q <= 1'b0;
+      idle_q     <= 1'b1;
     end else begin
       arriving_q <= issue;
+      walking_q  <= walking_next;
+      idle_q     <= ~walking_next & (queue_count_next == 3'd0);
       if (issue) begin
-        walking_q <= 1'b1;
-        follow_q  <= 1'b1;
+        follow_q <= 1'b1;
       end else if (follow_q & arriving_q) begin
-        follow_q  <= 1'b0;
-        walking_q <= ~arriving_link.last;
+        follow_q <= 1'b0;
       end
     end
   end
@@ -131,14 +154,15 @@ module emitter
     if (follow_q & arriving_q) begin
       chunk_q <= arriving_link.next;
     end
-    if (queue_pop) begin
+    // The tag is only used by reads after the head's, so it may load whenever a start is
+    // offered, issued or not.
+    if (start) begin
       walk_tag_q.head   <= 1'b0;
       walk_tag_q.length <= queue_length_q[queue_read_q];
       walk_tag_q.sa     <= queue_sa_q[queue_read_q];
       walk_tag_q.stamp  <= queue_stamp_q[queue_read_q];
     end
     if (issue) begin
-      arriving_pair_q    <= next_chunk[8];
       arriving_lane_q    <= next_chunk[1:0];
       arriving_tag_q     <= start ? {1'b1, queue_length_q[queue_read_q], queue_sa_q[queue_read_q],
                                      queue_stamp_q[queue_read_q]} : walk_tag_q;
@@ -167,27 +191,38 @@ module emitter
   logic [1:0]   held_next;
   logic         r1_free;
 
-  assign arriving_data  = chunk_read_data[arriving_pair_q];
+  // The pair of the arriving chunk is copied for each 64-bit group of the pair select.
+  logic [7:0] arriving_pair_q;
+
+  for (genvar g = 0; g < 8; g++) begin : g_pair
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        arriving_pair_q[g] <= next_chunk[8];
+      end
+    end
+
+    assign arriving_data[511 - 64 * g -: 64] = arriving_pair_q[g]
+                                             ? chunk_read_data[1][511 - 64 * g -: 64]
+                                             : chunk_read_data[0][511 - 64 * g -: 64];
+  end
   assign arriving_words = {1'b0, arriving_link.used[5:2]} + 5'd1;
   assign arriving_two   = arriving_words > 5'd8;
 
   always_comb begin
     stage_valid  = 1'b0;
-    stage_half   = arriving_data[511:256];
     stage_words  = arriving_two ? 4'd8 : arriving_words[3:0];
     stage_header = arriving_tag_q.head;
     stage_last   = arriving_link.last & ~arriving_two;
     stage_tag    = arriving_tag_q;
     if (held_q[1]) begin
       stage_valid  = 1'b1;
-      stage_half   = held_data_q[511:256];
       stage_words  = held_q[0] ? 4'd8 : held_words_q;
       stage_header = held_tag_q.head;
       stage_last   = held_last_q & ~held_q[0];
       stage_tag    = held_tag_q;
     end else if (held_q[0]) begin
       stage_valid  = 1'b1;
-      stage_half   = held_data_q[255:0];
       stage_words  = held_words_q;
       stage_header = 1'b0;
       stage_last   = held_last_q;
@@ -195,6 +230,24 @@ module emitter
     end else if (arriving_q) begin
       stage_valid = 1'b1;
     end
+  end
+
+  // The half itself is selected in each 64-bit group by that group's copy of the held flags.
+  for (genvar g = 0; g < 4; g++) begin : g_stage
+    logic [1:0] held_copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_copy_q <= 2'b00;
+      end else begin
+        held_copy_q <= held_next;
+      end
+    end
+
+    assign stage_half[255 - 64 * g -: 64] = held_copy_q[1] ? held_data_q[511 - 64 * g -: 64]
+                                          : held_copy_q[0] ? held_data_q[255 - 64 * g -: 64]
+                                          : arriving_data[511 - 64 * g -: 64];
   end
 
   assign stage_take = stage_valid & r1_free;
@@ -357,6 +410,7 @@ module emitter
   // is built from the words left over from the previous half and the words of this one.
   logic [255:0] carry_q;
   logic [2:0]   offset_q;
+  logic [2:0]   offset_next;
   logic         flush_q;
   logic         started_q;
   tag_t         flush_tag_q;
@@ -366,19 +420,23 @@ module emitter
   logic         full;
   logic         emit;
 
-  assign rotated = 256'({half, half} >> (32 * offset_q));
   assign total   = {2'd0, offset_q} + {1'b0, r1_words_q};
   assign full    = total >= 5'd8;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      merged[255 - 32 * i -: 32] = (3'(i) < offset_q) ? carry_q[255 - 32 * i -: 32]
-                                                    : rotated[255 - 32 * i -: 32];
+    offset_next = offset_q;
+    if (flush_q) begin
+      if (out_take) begin
+        offset_next = 3'd0;
+      end
+    end else if (r1_done) begin
+      if (r1_last_q) begin
+        offset_next = (total > 5'd8) ? total[2:0] : 3'd0;
+      end else begin
+        offset_next = total[2:0];
+      end
     end
   end
-
-  assign emit    = flush_q | (r1_valid_q & (full | r1_last_q));
-  assign r1_done = r1_valid_q & ~flush_q & (~(full | r1_last_q) | out_take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -386,24 +444,62 @@ module emitter
       flush_q   <= 1'b0;
       started_q <= 1'b0;
     end else begin
+      offset_q <= offset_next;
       if (flush_q) begin
         if (out_take) begin
-          flush_q  <= 1'b0;
-          offset_q <= 3'd0;
+          flush_q <= 1'b0;
         end
-      end else if (r1_done) begin
-        if (r1_last_q) begin
-          flush_q  <= total > 5'd8;
-          offset_q <= (total > 5'd8) ? total[2:0] : 3'd0;
-        end else begin
-          offset_q <= total[2:0];
-        end
+      end else if (r1_done & r1_last_q) begin
+        flush_q <= total > 5'd8;
       end
       if (emit & out_take) begin
         started_q <= ~out_eop;
       end
     end
   end
+
+  // Each output word has its own copy of the offset, one-hot for the rotation and as a flag
+  // for the carry, so the offset drives no more than one word.
+  for (genvar i = 0; i < 8; i++) begin : g_realign
+    logic [7:0]       select_q;
+    logic             carry_word_q;
+    logic [7:0][31:0] terms;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select_q <= 8'd1;
+      end else begin
+        select_q <= 8'd1 << offset_next;
+      end
+    end
+
+    // The last word never comes from the carry.
+    if (i < 7) begin : g_carry
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          carry_word_q <= 1'b0;
+        end else begin
+          carry_word_q <= offset_next > 3'(i);
+        end
+      end
+    end else begin : g_no_carry
+      assign carry_word_q = 1'b0;
+    end
+
+    for (genvar o = 0; o < 8; o++) begin : g_term
+      assign terms[o] = {32{select_q[o]}} & half[255 - 32 * ((i + 8 - o) % 8) -: 32];
+    end
+
+    assign rotated[255 - 32 * i -: 32] = terms[0] | terms[1] | terms[2] | terms[3]
+                                       | terms[4] | terms[5] | terms[6] | terms[7];
+    assign merged[255 - 32 * i -: 32]  = carry_word_q ? carry_q[255 - 32 * i -: 32]
+                                                      : rotated[255 - 32 * i -: 32];
+  end
+
+  assign emit    = flush_q | (r1_valid_q & (full | r1_last_q));
+  assign r1_done = r1_valid_q & ~flush_q & (~(full | r1_last_q) | out_take);
 
   logic clock_carry;
 
@@ -464,8 +560,22 @@ module emitter
   assign out_stamp = out_tag.stamp;
 
   // CHECKS
+  // The checks start once the core has been reset, because every register is unknown
+  // before that. The flag is read by the checks alone.
+  logic checking_q;
+
+  initial begin
+    checking_q = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (~rst) begin
+    if (rst) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q & ~rst) begin
       assert (~(arriving_q & (held_q != 2'b00)));
       assert (~(complete & (queue_count_q == 3'd4)));
     end

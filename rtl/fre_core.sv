@@ -80,6 +80,32 @@ module fre_core
     end
   end
 
+  // Every unit has its own copy of the phase flop, loaded from the same next value, so that
+  // no single phase net reaches the whole core.
+  logic [4:0] phase_q;           // lookup, hole merge, writer, scanner, arbitration here
+  logic       even_lookup;
+  logic       even_merge;
+  logic       even_writer;
+  logic       even_scanner;
+  logic       even;
+
+  for (genvar k = 0; k < 5; k++) begin : g_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        phase_q[k] <= 1'b1;
+      end else begin
+        phase_q[k] <= ~even_q;
+      end
+    end
+  end
+
+  assign even_lookup  = phase_q[0];
+  assign even_merge   = phase_q[1];
+  assign even_writer  = phase_q[2];
+  assign even_scanner = phase_q[3];
+  assign even         = phase_q[4];
+
   // PARSE
   logic         beat_valid;
   logic [255:0] beat_data;
@@ -101,6 +127,12 @@ module fre_core
   logic [15:0]  header_payload;
   logic [15:0]  header_length;
   logic [15:0]  header_stored_m1;
+  logic         header_first;
+  logic         strip_beat;
+  logic [7:0]   strip_leading;
+  logic [7:0][7:0] strip_select;
+  logic [3:0]   strip_none;
+  logic [3:0]   strip_sop;
 
   parse u_parse (
     .clk              (clk),
@@ -135,7 +167,13 @@ module fre_core
     .header_words     (header_words),
     .header_length    (header_length),
     .header_payload   (header_payload),
-    .header_stored_m1 (header_stored_m1)
+    .header_stored_m1 (header_stored_m1),
+    .header_first     (header_first),
+    .strip_beat       (strip_beat),
+    .strip_leading    (strip_leading),
+    .strip_select     (strip_select),
+    .strip_none       (strip_none),
+    .strip_sop        (strip_sop)
   );
 
   // BEAT ROUTING
@@ -165,7 +203,7 @@ module fre_core
   assign bypass_advance   = beat_valid & (beat_kind == KIND_BYPASS) & bypass_room
                           & (~beat_sop | beat_ready);
   assign drop_advance     = beat_valid & (beat_kind == KIND_DROP)
-                          & (~beat_sop | (beat_ready & even_q));
+                          & (~beat_sop | (beat_ready & even));
   assign advance          = fragment_advance | bypass_advance | drop_advance;
 
   // LOOKUP
@@ -180,6 +218,8 @@ module fre_core
   hole_word_t   commit_hole;
   logic [1:0]   commit_key_write;
   key_t         commit_key;
+  logic         pending_valid;
+  logic [5:0]   pending_set;
   logic         evict_write;
   logic [5:0]   evict_set;
   logic [255:0] evict_context;
@@ -190,7 +230,6 @@ module fre_core
   logic [5:0]   found_set;
   logic [12:0]  found_first;
   logic [12:0]  found_first_m1;
-  logic [13:0]  found_last;
   logic [13:0]  found_last_p1;
   logic         found_final;
   logic         found_whole_units;
@@ -202,6 +241,10 @@ module fre_core
   logic         found_hit;
   logic         found_way;
   hole_word_t   found_hole;
+  logic [6:0]   found_contains;
+  logic [6:0]   found_first_equal;
+  logic [6:0]   found_last_equal;
+  logic [6:0]   found_reaches_top;
   logic [15:0]  found_age0;
   logic [15:0]  found_age1;
   logic [11:0]  found_allowance;
@@ -210,7 +253,7 @@ module fre_core
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
-    .even              (even_q),
+    .even              (even_lookup),
     .age_now           (age_q),
     .cfg_max_chunks    (cfg_max_chunks),
     .header_request    (header_request),
@@ -239,12 +282,12 @@ module fre_core
     .evict_context     (evict_context),
     .init_clear        (init_clear),
     .init_set          (init_set),
+    .pending_set       (pending_set),
     .found_valid       (found_valid),
     .found_key         (found_key),
     .found_set         (found_set),
     .found_first       (found_first),
     .found_first_m1    (found_first_m1),
-    .found_last        (found_last),
     .found_last_p1     (found_last_p1),
     .found_final       (found_final),
     .found_whole_units (found_whole_units),
@@ -256,6 +299,10 @@ module fre_core
     .found_hit         (found_hit),
     .found_way         (found_way),
     .found_hole        (found_hole),
+    .found_contains    (found_contains),
+    .found_first_equal (found_first_equal),
+    .found_last_equal  (found_last_equal),
+    .found_reaches_top (found_reaches_top),
     .found_age0        (found_age0),
     .found_age1        (found_age1),
     .found_allowance   (found_allowance)
@@ -279,10 +326,12 @@ module fre_core
   logic         merge_link_write;
   logic [8:0]   merge_link_write_entry;
   link_t        merge_link_write_data;
-  logic         merge_link_write_partial;
+  logic         merge_link_first;
+  logic         merge_link_first_partial;
+  logic [8:0]   merge_link_first_entry;
+  logic         merge_link_second;
+  logic [8:0]   merge_link_second_entry;
   logic         commit_busy;
-  logic         pending_valid;
-  logic [5:0]   pending_set;
   logic         release_chain;
   logic [8:0]   release_head;
   logic [9:0]   release_count;
@@ -299,81 +348,88 @@ module fre_core
   assign evict_commit = evict_write;
 
   hole_merge u_hole_merge (
-    .clk                   (clk),
-    .rst                   (rst),
-    .scan_en               (scan_en),
-    .even                  (even_q),
-    .age_now               (age_q),
-    .cfg_min_age           (cfg_min_age),
-    .found_valid           (found_valid),
-    .found_key             (found_key),
-    .found_set             (found_set),
-    .found_first           (found_first),
-    .found_first_m1        (found_first_m1),
-    .found_last            (found_last),
-    .found_last_p1         (found_last_p1),
-    .found_final           (found_final),
-    .found_whole_units     (found_whole_units),
-    .found_words           (found_words),
-    .found_chunks          (found_chunks),
-    .found_used_last       (found_used_last),
-    .found_end_bytes       (found_end_bytes),
-    .found_context         (found_context),
-    .found_hit             (found_hit),
-    .found_way             (found_way),
-    .found_hole            (found_hole),
-    .found_age0            (found_age0),
-    .found_age1            (found_age1),
-    .found_allowance       (found_allowance),
-    .fragment_end          (fragment_end),
-    .fragment_fault        (beat_fault),
-    .fragment_stamp        (beat_stamp),
-    .chunks_valid          (chunks_valid),
-    .chunks_soon           (chunks_soon),
-    .chunks_first          (chunks_first),
-    .chunks_last           (chunks_last),
-    .chunks_take           (chunks_take),
-    .verdict_valid         (verdict_valid),
-    .verdict_reserve       (verdict_reserve),
-    .chunk_freed           (chunk_freed),
-    .free_chunks           (free_chunks),
-    .link_read             (merge_link_read),
-    .link_read_word        (merge_link_word),
-    .link_read_data        (link_read_data),
-    .link_write_seen       (link_write),
-    .link_write_seen_entry (link_write_entry),
-    .link_write_seen_data  (link_write_data),
-    .link_write            (merge_link_write),
-    .link_write_entry      (merge_link_write_entry),
-    .link_write_data       (merge_link_write_data),
-    .link_write_partial    (merge_link_write_partial),
-    .commit_write          (commit_write),
-    .commit_set            (commit_set),
-    .commit_context        (commit_context),
-    .commit_hole_write     (commit_hole_write),
-    .commit_hole           (commit_hole),
-    .commit_key_write      (commit_key_write),
-    .commit_key            (commit_key),
-    .commit_busy           (commit_busy),
-    .pending_valid         (pending_valid),
-    .pending_set           (pending_set),
-    .header_permit         (merge_permit),
-    .release_chain         (release_chain),
-    .release_head          (release_head),
-    .release_count         (release_count),
-    .complete              (complete),
-    .complete_head         (complete_head),
-    .complete_length       (complete_length),
-    .complete_sa           (complete_sa),
-    .complete_stamp        (complete_stamp),
-    .evict_commit          (evict_commit),
-    .active_contexts       (active_contexts),
-    .ev_fragment_accepted  (ev_fragment_accepted),
-    .ev_datagram_dropped   (ev_datagram_dropped),
-    .ev_fragment_bad       (merge_fragment_bad),
-    .ev_fragment_no_chunks (ev_fragment_no_chunks),
-    .ev_fragment_set_full  (ev_fragment_set_full),
-    .ev_evict_set          (ev_evict_set)
+    .clk                      (clk),
+    .rst                      (rst),
+    .scan_en                  (scan_en),
+    .even                     (even_merge),
+    .age_now                  (age_q),
+    .cfg_min_age              (cfg_min_age),
+    .found_valid              (found_valid),
+    .found_key                (found_key),
+    .found_set                (found_set),
+    .found_first              (found_first),
+    .found_first_m1           (found_first_m1),
+    .found_last_p1            (found_last_p1),
+    .found_final              (found_final),
+    .found_whole_units        (found_whole_units),
+    .found_words              (found_words),
+    .found_chunks             (found_chunks),
+    .found_used_last          (found_used_last),
+    .found_end_bytes          (found_end_bytes),
+    .found_context            (found_context),
+    .found_hit                (found_hit),
+    .found_way                (found_way),
+    .found_hole               (found_hole),
+    .found_contains           (found_contains),
+    .found_first_equal        (found_first_equal),
+    .found_last_equal         (found_last_equal),
+    .found_reaches_top        (found_reaches_top),
+    .found_age0               (found_age0),
+    .found_age1               (found_age1),
+    .found_allowance          (found_allowance),
+    .fragment_end             (fragment_end),
+    .fragment_fault           (beat_fault),
+    .fragment_stamp           (beat_stamp),
+    .chunks_valid             (chunks_valid),
+    .chunks_soon              (chunks_soon),
+    .chunks_first             (chunks_first),
+    .chunks_last              (chunks_last),
+    .chunks_take              (chunks_take),
+    .verdict_valid            (verdict_valid),
+    .verdict_reserve          (verdict_reserve),
+    .chunk_freed              (chunk_freed),
+    .free_chunks              (free_chunks),
+    .link_read                (merge_link_read),
+    .link_read_word           (merge_link_word),
+    .link_read_data           (link_read_data),
+    .link_write_seen          (link_write),
+    .link_write_seen_entry    (link_write_entry),
+    .link_write_seen_data     (link_write_data),
+    .link_write               (merge_link_write),
+    .link_write_entry         (merge_link_write_entry),
+    .link_write_data          (merge_link_write_data),
+    .link_write_first         (merge_link_first),
+    .link_write_first_entry   (merge_link_first_entry),
+    .link_write_first_partial (merge_link_first_partial),
+    .link_write_second        (merge_link_second),
+    .link_write_second_entry  (merge_link_second_entry),
+    .commit_write             (commit_write),
+    .commit_set               (commit_set),
+    .commit_context           (commit_context),
+    .commit_hole_write        (commit_hole_write),
+    .commit_hole              (commit_hole),
+    .commit_key_write         (commit_key_write),
+    .commit_key               (commit_key),
+    .commit_busy              (commit_busy),
+    .pending_valid            (pending_valid),
+    .pending_set              (pending_set),
+    .header_permit            (merge_permit),
+    .release_chain            (release_chain),
+    .release_head             (release_head),
+    .release_count            (release_count),
+    .complete                 (complete),
+    .complete_head            (complete_head),
+    .complete_length          (complete_length),
+    .complete_sa              (complete_sa),
+    .complete_stamp           (complete_stamp),
+    .evict_commit             (evict_commit),
+    .active_contexts          (active_contexts),
+    .ev_fragment_accepted     (ev_fragment_accepted),
+    .ev_datagram_dropped      (ev_datagram_dropped),
+    .ev_fragment_bad          (merge_fragment_bad),
+    .ev_fragment_no_chunks    (ev_fragment_no_chunks),
+    .ev_fragment_set_full     (ev_fragment_set_full),
+    .ev_evict_set             (ev_evict_set)
   );
 
   assign ev_fragment_bad = merge_fragment_bad | (drop_advance & beat_sop);
@@ -389,7 +445,6 @@ module fre_core
   logic [8:0] emitter_push_chunk;
   logic       scanner_push;
   logic [8:0] scanner_push_chunk;
-  logic       scanner_push_grant;
 
   free_list u_free_list (
     .clk                (clk),
@@ -407,8 +462,7 @@ module fre_core
     .push_emitter       (emitter_push),
     .push_emitter_chunk (emitter_push_chunk),
     .push_scanner       (scanner_push),
-    .push_scanner_chunk (scanner_push_chunk),
-    .push_scanner_grant (scanner_push_grant)
+    .push_scanner_chunk (scanner_push_chunk)
   );
 
   // WRITER
@@ -428,15 +482,20 @@ module fre_core
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .even             (even_q),
+    .even             (even_writer),
     .emitter_idle     (emitter_idle),
     .present          (writer_present),
     .beat_data        (beat_data),
     .beat_sop         (beat_sop),
     .beat_eop         (beat_eop),
     .beat_fault       (beat_fault),
-    .header_first     (header_offset == 13'd0),
+    .header_first     (header_first),
     .header_words     (header_words),
+    .strip_beat       (strip_beat),
+    .strip_leading    (strip_leading),
+    .strip_select     (strip_select),
+    .strip_none       (strip_none),
+    .strip_sop        (strip_sop),
     .header_length    (header_length),
     .header_stored_m1 (header_stored_m1),
     .accept           (writer_accept),
@@ -470,7 +529,11 @@ module fre_core
   logic              emitter_read_request;
   logic [8:0]        emitter_read_chunk;
   logic              emitter_read_grant;
-  logic              emitter_read_hold;
+  logic [8:0]        emitter_head_chunk;
+  logic [8:0]        emitter_walk_chunk;
+  logic              emitter_hold_head;
+  logic              emitter_hold_walk;
+  logic [3:0]        emitter_hold_link;
   logic [1:0][511:0] chunk_read_data;
   logic              emitter_valid;
   logic [255:0]      emitter_data;
@@ -495,7 +558,11 @@ module fre_core
     .read_request    (emitter_read_request),
     .read_chunk      (emitter_read_chunk),
     .read_grant      (emitter_read_grant),
-    .read_hold       (emitter_read_hold),
+    .head_chunk      (emitter_head_chunk),
+    .walk_chunk      (emitter_walk_chunk),
+    .hold_head       (emitter_hold_head),
+    .hold_walk       (emitter_hold_walk),
+    .hold_link       (emitter_hold_link),
     .chunk_read_data (chunk_read_data),
     .link_read_data  (link_read_data),
     .push            (emitter_push),
@@ -520,7 +587,7 @@ module fre_core
     .clk               (clk),
     .rst               (rst),
     .enable            (init_done),
-    .even              (even_q),
+    .even              (even_scanner),
     .age_now           (age_q),
     .cfg_timeout       (cfg_timeout),
     .cfg_low_water     (cfg_low_water),
@@ -551,8 +618,7 @@ module fre_core
     .link_hold         (scanner_link_hold),
     .link_read_data    (link_read_data),
     .push              (scanner_push),
-    .push_chunk        (scanner_push_chunk),
-    .push_grant        (scanner_push_grant)
+    .push_chunk        (scanner_push_chunk)
   );
 
   // CHUNK BUFFER
@@ -577,8 +643,8 @@ module fre_core
   assign emitter_pair_request = emitter_read_request & emitter_link_free;
   assign clash                = chunk_request & emitter_pair_request
                               & (writer_pair == emitter_pair);
-  assign chunk_grant          = chunk_request & ~(clash & ~even_q);
-  assign emitter_read_grant   = emitter_link_free & ~(clash & even_q);
+  assign chunk_grant          = chunk_request & ~(clash & ~even);
+  assign emitter_read_grant   = emitter_link_free & ~(clash & even);
   assign emitter_issue        = emitter_read_request & emitter_read_grant;
 
   always_comb begin
@@ -611,7 +677,10 @@ module fre_core
   // go to the commit first, then the writer.
   logic        link_read;
   logic [6:0]  link_read_word;
-  logic [15:0] link_write_field;    // next and last only, or the whole entry
+  logic [15:0] first_field;         // next and last only, or the whole entry
+  logic [63:0] first_mask;
+  logic [63:0] second_mask;
+  logic [63:0] writer_mask;
   logic [63:0] link_write_mask;
 
   assign scanner_link_grant = scanner_link_request & ~merge_link_hold & ~emitter_issue;
@@ -631,14 +700,37 @@ module fre_core
   assign link_write        = merge_link_write | writer_link_request;
   assign link_write_entry  = merge_link_write ? merge_link_write_entry : writer_link_entry;
   assign link_write_data   = merge_link_write ? merge_link_write_data : writer_link_data;
-  assign link_write_field  = (merge_link_write & merge_link_write_partial) ? 16'h81ff : 16'hffff;
-  assign link_write_mask   = {48'd0, link_write_field} << (16 * link_write_entry[1:0]);
 
-  // A read of an entry that is being written or waits to be written is held back.
-  assign emitter_read_hold = (staged_valid & (staged_chunk == emitter_read_chunk))
-                           | (link_write & (link_write_entry == emitter_read_chunk))
-                           | (writer_link_request & (writer_link_entry == emitter_read_chunk));
-  assign scanner_link_hold = (link_write & (link_write_entry == scanner_link_entry))
+  // Each writer's mask is formed from its own entry, so the late commit only picks one.
+  assign first_field     = merge_link_first_partial ? 16'h81ff : 16'hffff;
+  assign first_mask      = {48'd0, first_field} << (16 * merge_link_first_entry[1:0]);
+  assign second_mask     = {48'd0, 16'hffff} << (16 * merge_link_second_entry[1:0]);
+  assign writer_mask     = {48'd0, 16'hffff} << (16 * writer_link_entry[1:0]);
+  assign link_write_mask = merge_link_first ? first_mask
+                         : merge_link_second ? second_mask
+                         : writer_mask;
+
+  // A read of an entry that is being written or waits to be written is held back. The hold
+  // is found for every chunk that the emitter may read next, each entry of the arriving link
+  // word included, and each writer is compared on its own, so the emitter only picks a result.
+  logic [5:0][8:0] hold_candidate;
+  logic [5:0]      hold_found;
+
+  assign hold_candidate = {emitter_walk_chunk, emitter_head_chunk, link_read_data[56:48],
+                           link_read_data[40:32], link_read_data[24:16], link_read_data[8:0]};
+
+  for (genvar k = 0; k < 6; k++) begin : g_hold
+    assign hold_found[k] = (staged_valid & (staged_chunk == hold_candidate[k]))
+                         | (merge_link_first & (merge_link_first_entry == hold_candidate[k]))
+                         | (merge_link_second & (merge_link_second_entry == hold_candidate[k]))
+                         | (writer_link_request & (writer_link_entry == hold_candidate[k]));
+  end
+
+  assign emitter_hold_link = hold_found[3:0];
+  assign emitter_hold_head = hold_found[4];
+  assign emitter_hold_walk = hold_found[5];
+  assign scanner_link_hold = (merge_link_first & (merge_link_first_entry == scanner_link_entry))
+                           | (merge_link_second & (merge_link_second_entry == scanner_link_entry))
                            | (writer_link_request & (writer_link_entry == scanner_link_entry));
 
   sram_link u_links (
@@ -690,9 +782,23 @@ module fre_core
   );
 
   // CHECKS
+  // The checks start once the core has been reset, because every register is unknown
+  // before that. The flag is read by the checks alone.
+  logic checking_q;
+
+  initial begin
+    checking_q = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking_q <= 1'b1;
+    end
+  end
+
   // Every issued set read must take its header beat, and the chunk pool never overflows.
   always_ff @(posedge clk) begin
-    if (~rst) begin
+    if (checking_q & ~rst) begin
       assert (~(header_issue & ~writer_accept));
       assert (free_chunks <= 10'd512);
       assert (~(commit_write & evict_write));

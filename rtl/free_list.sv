@@ -16,12 +16,11 @@ module free_list (
   input  logic       rewind,
   input  logic [9:0] rewind_position,
 
-  // pushes, emitter first
+  // pushes, never two in one cycle
   input  logic       push_emitter,
   input  logic [8:0] push_emitter_chunk,
   input  logic       push_scanner,
-  input  logic [8:0] push_scanner_chunk,
-  output logic       push_scanner_grant
+  input  logic [8:0] push_scanner_chunk
 );
 
   // INITIAL FILL
@@ -50,9 +49,36 @@ module free_list (
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
-  assign push_scanner_grant = init_done & push_scanner & ~push_emitter;
-  assign push               = (init_done & push_emitter) | push_scanner_grant;
-  assign push_chunk         = push_emitter ? push_emitter_chunk : push_scanner_chunk;
+  // Returns are written one cycle late, from registers, because they are decided late in the
+  // cycle. The emitter and the scanner return a chunk only in a cycle in which they read its
+  // link, and they never read the link port in the same cycle, so one write port serves both.
+  logic       emitter_push_q;
+  logic       scanner_push_q;
+  logic [8:0] emitter_chunk_q;
+  logic [8:0] scanner_chunk_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      emitter_push_q <= 1'b0;
+      scanner_push_q <= 1'b0;
+    end else begin
+      emitter_push_q <= init_done & push_emitter;
+      scanner_push_q <= init_done & push_scanner;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_emitter) begin
+      emitter_chunk_q <= push_emitter_chunk;
+    end
+    if (push_scanner) begin
+      scanner_chunk_q <= push_scanner_chunk;
+    end
+  end
+
+  assign push       = emitter_push_q | scanner_push_q;
+  assign push_chunk = emitter_push_q ? emitter_chunk_q : scanner_chunk_q;
+
   // The free count follows one cycle behind, which only delays a chunk's reuse.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,5 +240,24 @@ module free_list (
     .write_data    (write_data),
     .write_mask    (write_mask)
   );
+
+  // CHECKS
+  logic checking_q;
+
+  initial begin
+    checking_q = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q & ~rst) begin
+      assert (~(emitter_push_q & scanner_push_q));
+    end
+  end
 
 endmodule

@@ -15,7 +15,6 @@ module hole_merge
   input  logic [5:0]   found_set,
   input  logic [12:0]  found_first,
   input  logic [12:0]  found_first_m1,
-  input  logic [13:0]  found_last,
   input  logic [13:0]  found_last_p1,
   input  logic         found_final,
   input  logic         found_whole_units,
@@ -27,6 +26,10 @@ module hole_merge
   input  logic         found_hit,
   input  logic         found_way,
   input  hole_word_t   found_hole,
+  input  logic [6:0]   found_contains,
+  input  logic [6:0]   found_first_equal,
+  input  logic [6:0]   found_last_equal,
+  input  logic [6:0]   found_reaches_top,
   input  logic [15:0]  found_age0,
   input  logic [15:0]  found_age1,
   input  logic [11:0]  found_allowance,   // max chunks less the fragment's own
@@ -61,7 +64,11 @@ module hole_merge
   output logic         link_write,
   output logic [8:0]   link_write_entry,
   output link_t        link_write_data,
-  output logic         link_write_partial,    // next and last fields only
+  output logic         link_write_first,          // the commit's own write, and its entry
+  output logic [8:0]   link_write_first_entry,
+  output logic         link_write_first_partial,  // next and last fields only
+  output logic         link_write_second,         // the write one cycle after, and its entry
+  output logic [8:0]   link_write_second_entry,
 
   // context, hole and key writes
   output logic         commit_write,
@@ -154,8 +161,9 @@ module hole_merge
   assign record = found_hit ? (found_way ? record1 : record0) : fresh_record;
 
   // HOLE SELECT
-  // The fragment must lie inside exactly one hole. Holes never overlap, so at most one matches,
-  // and the split conditions are found for every hole at once and picked by that match.
+  // The fragment must lie inside exactly one hole. Holes never overlap, so at most one matches.
+  // The lookup compares every slot with the fragment, and the split conditions of the
+  // matching slot are picked here.
   logic [6:0]       contains;
   logic [6:0]       first_equal;
   logic [6:0]       last_equal;
@@ -167,17 +175,17 @@ module hole_merge
   logic [2:0]       hole_index;
   hole_t            last_hole;
 
+  assign contains    = found_contains;
+  assign first_equal = found_first_equal;
+  assign last_equal  = found_last_equal;
+  assign reaches_top = found_reaches_top;
+
   for (genvar i = 0; i < 7; i++) begin : g_compare
     hole_t slot;
 
-    assign slot           = found_hole.holes[i];
-    assign contains[i]    = (3'(i) < found_hole.count) & (slot.first <= found_first)
-                          & ({1'b0, slot.last} >= found_last);
-    assign first_equal[i] = slot.first == found_first;
-    assign last_equal[i]  = {1'b0, slot.last} == found_last;
-    assign reaches_top[i] = slot.last == TOP_UNIT;
-    assign chosen[i]      = contains[i] ? slot : 35'd0;
-    assign counted[i]     = (3'(i + 1) == found_hole.count) ? slot : 35'd0;
+    assign slot       = found_hole.holes[i];
+    assign chosen[i]  = contains[i] ? slot : 35'd0;
+    assign counted[i] = (3'(i + 1) == found_hole.count) ? slot : 35'd0;
   end
 
   always_comb begin
@@ -541,11 +549,16 @@ module hole_merge
     end
   end
 
+  assign link_write_first         = accept;
+  assign link_write_first_entry   = head_insert_q ? chunks_last : tail_q;
+  assign link_write_first_partial = ~head_insert_q;
+  assign link_write_second        = second_q;
+  assign link_write_second_entry  = second_entry_q;
+
   always_comb begin
-    link_write         = 1'b0;
-    link_write_entry   = second_entry_q;
-    link_write_data    = second_data_q;
-    link_write_partial = 1'b0;
+    link_write       = 1'b0;
+    link_write_entry = second_entry_q;
+    link_write_data  = second_data_q;
     if (accept) begin
       link_write = 1'b1;
       if (head_insert_q) begin
@@ -558,7 +571,6 @@ module hole_merge
         link_write_data.next = chunks_first;
         link_write_data.last = 1'b0;
         link_write_data.used = 6'd0;
-        link_write_partial   = 1'b1;
       end
     end else if (second_q) begin
       link_write = 1'b1;
@@ -619,11 +631,22 @@ module hole_merge
   assign complete_stamp  = end_stamp_q[0];
 
   // ACTIVE CONTEXTS
+  // An eviction is counted one cycle after its write, which is an even cycle, so it never
+  // meets a commit's count.
   logic opened;
   logic closed;
+  logic evicted_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evicted_q <= 1'b0;
+    end else begin
+      evicted_q <= evict_commit;
+    end
+  end
 
   assign opened = accept & allocate_q & ~evict_old_q & ~done_q;
-  assign closed = (accept & done_q & ~allocate_q) | (dropped & hit_q) | evict_commit;
+  assign closed = (accept & done_q & ~allocate_q) | (dropped & hit_q) | evicted_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -650,8 +673,22 @@ module hole_merge
   assign ev_evict_set          = accept & evict_old_q;
 
   // CHECKS
+  // The checks start once the core has been reset, because every register is unknown
+  // before that. The flag is read by the checks alone.
+  logic checking_q;
+
+  initial begin
+    checking_q = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (~rst) begin
+    if (rst) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q & ~rst) begin
       assert (~(merge & merged_q & ~commit));
       assert (~(fragment_end & end_valid_q[1] & ~commit));
       assert (~(commit & accept & ~chunks_valid));

@@ -40,7 +40,15 @@ module parse
   output logic [3:0]   header_words,
   output logic [15:0]  header_length,
   output logic [15:0]  header_payload,
-  output logic [15:0]  header_stored_m1 // stored bytes minus one
+  output logic [15:0]  header_stored_m1, // stored bytes minus one
+  output logic         header_first,
+
+  // header strip of the packet in the parse register, copied for the writer's data path
+  output logic         strip_beat,
+  output logic [7:0]   strip_leading,
+  output logic [7:0][7:0] strip_select,
+  output logic [3:0]   strip_none,
+  output logic [3:0]   strip_sop
 );
 
   // PARSE REGISTER
@@ -105,6 +113,62 @@ module parse
     stored_m1_q    <= (in_data[204:192] == 13'd0) ? in_length - 16'd1 : in_payload - 16'd1;
   end
 
+  // STRIP OF NON-FIRST HEADERS
+  // The writer's rotation is decoded on entry and kept for the whole packet. Its one-hot
+  // select and the flags that steer the writer's data path are copied for each group of
+  // words, so that no select net drives the whole beat.
+  logic       in_first;
+  logic [2:0] in_strip;
+  logic       first_q;
+  logic       strip_beat_q;
+  logic [7:0] leading_q;
+
+  assign in_first = in_data[204:192] == 13'd0;
+  assign in_strip = in_first ? 3'd0 : in_words[2:0];
+
+  always_ff @(posedge clock_entry) begin
+    if (in_sop) begin
+      first_q       <= in_first;
+      strip_beat_q  <= ~in_first & in_words[3];
+      for (int i = 0; i < 8; i++) begin
+        leading_q[7 - i] <= 4'(i) + {1'b0, in_strip} < 4'd8;
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_strip_select
+    logic [7:0] select_q;
+
+    (* keep *)
+    always_ff @(posedge clock_entry) begin
+      if (in_sop) begin
+        select_q <= 8'b1 << in_strip;
+      end
+    end
+
+    assign strip_select[w] = select_q;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_strip_flags
+    logic none_q;
+    logic sop_copy_q;
+
+    (* keep *)
+    always_ff @(posedge clock_entry) begin
+      sop_copy_q <= in_sop;
+      if (in_sop) begin
+        none_q <= in_strip == 3'd0;
+      end
+    end
+
+    assign strip_none[g] = none_q;
+    assign strip_sop[g]  = sop_copy_q;
+  end
+
+  assign header_first  = first_q;
+  assign strip_beat    = strip_beat_q;
+  assign strip_leading = leading_q;
+
   always_ff @(posedge clock_entry) begin
     data_q  <= in_data;
     sop_q   <= in_sop;
@@ -140,7 +204,6 @@ module parse
   // A header longer than one beat is only known to be present once the next beat is seen,
   // so the start beat waits for it at the merge output.
   logic        long_header;
-  logic [5:0]  first_beat_bytes;
   logic [6:0]  second_beat_bytes;
   logic        holds_header;
   logic        header_ok;
@@ -148,7 +211,6 @@ module parse
   logic        zero_payload;
 
   assign long_header       = words > 4'd8;
-  assign first_beat_bytes  = 6'd32 - {1'b0, empty_q};
   assign second_beat_bytes = 7'd64 - {2'b00, in_empty};
 
   always_comb begin
@@ -193,9 +255,21 @@ module parse
     end
   end
 
-  // The count is kept as the bytes still to come, so the last beat compares six bits.
-  assign remaining     = sop_q ? total_length : remaining_q;
-  assign length_fault  = (remaining[15:6] != 10'd0) | (remaining[5:0] != first_beat_bytes);
+  // The count is kept as the bytes still to come, so the last beat compares six bits. The
+  // compare is made as a beat enters, from the count that it will see, because a beat enters
+  // only when the parse register is empty or its beat leaves.
+  logic [15:0] entry_remaining;
+  logic        length_fault_q;
+
+  assign remaining       = sop_q ? total_length : remaining_q;
+  assign entry_remaining = in_sop ? in_length : (valid_q ? remaining - 16'd32 : remaining_q);
+
+  always_ff @(posedge clock_entry) begin
+    length_fault_q <= (entry_remaining[15:6] != 10'd0)
+                    | (entry_remaining[5:0] != 6'd32 - {1'b0, in_empty});
+  end
+
+  assign length_fault  = length_fault_q;
   assign fault_through = (~sop_q & fault_q) | error_q;
 
   always_ff @(posedge clk) begin

@@ -44,8 +44,7 @@ module scanner
   input  logic         link_hold,
   input  logic [63:0]  link_read_data,
   output logic         push,
-  output logic [8:0]   push_chunk,
-  input  logic         push_grant
+  output logic [8:0]   push_chunk
 );
 
   // PASS STATE
@@ -141,8 +140,14 @@ module scanner
   logic            evict_blocked;
   logic            release_room_evict;
 
+  // Both ways are compared with the stamp at once, and the victim's way picks the result.
+  logic same0;
+  logic same1;
+
   assign victim        = victim_way_q ? record1 : record0;
-  assign victim_same   = victim.valid & (victim.stamp == victim_stamp_q);
+  assign same0         = record0.valid & (record0.stamp == victim_stamp_q);
+  assign same1         = record1.valid & (record1.stamp == victim_stamp_q);
+  assign victim_same   = victim_way_q ? same1 : same0;
   assign evict_check   = read_q & read_evict_q;
   assign evict_blocked = commit_busy | (pending_valid & (pending_set == victim_set_q))
                        | ~release_room_evict;
@@ -291,7 +296,7 @@ module scanner
   assign link_entry   = chunk_q;
   assign push         = link_request & link_grant;
   assign push_chunk   = chunk_q;
-  assign step         = push & push_grant;
+  assign step         = push;
   assign link         = link_read_data[16 * lane_q +: 16];
 
   logic unused_bits;
@@ -330,8 +335,22 @@ module scanner
   end
 
   // CHECKS
+  // The checks start once the core has been reset, because every register is unknown
+  // before that. The flag is read by the checks alone.
+  logic checking_q;
+
+  initial begin
+    checking_q = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (~rst) begin
+    if (rst) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q & ~rst) begin
       assert (~(queue_push & (walk_entries_q == 3'd4)));
     end
   end

@@ -16,6 +16,11 @@ module writer
   input  logic         beat_fault,
   input  logic         header_first,
   input  logic [3:0]   header_words,
+  input  logic         strip_beat,
+  input  logic [7:0]   strip_leading,
+  input  logic [7:0][7:0] strip_select,
+  input  logic [3:0]   strip_none,
+  input  logic [3:0]   strip_sop,
   input  logic [15:0]  header_length,
   input  logic [15:0]  header_stored_m1,
   output logic         accept,
@@ -56,8 +61,6 @@ module writer
 );
 
   // FRAGMENT STATE
-  logic        strip_beat_q;     // header fills the whole first beat
-  logic [2:0]  strip_words_q;    // header words in the beat that holds the first payload byte
   logic [11:0] halves_q;         // halves to store
   logic [11:0] half_index_q;
   logic        more_q;           // half_index_q is below the count
@@ -71,15 +74,17 @@ module writer
   logic        ended_q;
   logic [255:0] previous_q;       // last beat, rotated
   logic        split_q;
+  logic        split_next;
+  logic [11:0] index_next;
+  logic        more_next;
+  logic        two_more_next;
 
-  logic        strip_beat;
-  logic [2:0]  strip_words;
   logic        past_strip;
   logic        seen_beat;
   logic        unused_low;
+  logic        none;
 
-  assign strip_beat  = beat_sop ? (~header_first & header_words[3]) : strip_beat_q;
-  assign strip_words = beat_sop ? (header_first ? 3'd0 : header_words[2:0]) : strip_words_q;
+  assign none        = strip_none[0];
   assign unused_low  = |header_stored_m1[4:0];
   assign past_strip  = beat_sop ? 1'b0 : past_strip_q;
   assign seen_beat   = beat_sop ? 1'b0 : seen_beat_q;
@@ -87,33 +92,28 @@ module writer
   // REALIGN
   // Output half h holds stored bytes 32h to 32h+31. With the header stripped, a half is the
   // tail of one beat and the head of the next, so it leaves one beat late, and the last beat
-  // can release two halves.
-  logic [255:0] lag_half;
-  logic [255:0] end_half;
+  // can release two halves. Each beat is kept rotated, and within a fragment the rotation
+  // never changes, so the lag half takes its leading words from the kept beat.
+  logic [255:0] rotated;
   logic         produce_lag;
   logic         produce_end;
   logic         half_a_valid;
   logic         half_b_valid;
-  logic [255:0] half_a;
-  logic [255:0] half_b;
   logic         index_odd;      // next half is a south half
   logic         beat_counts;
 
-  // One rotator serves both halves. Each beat is kept rotated, and within a fragment the
-  // rotation never changes, so the lag half takes its leading words from the kept beat.
-  logic [255:0] rotated;
-  logic [7:0]   leading;          // words that come from the earlier beat
+  for (genvar i = 0; i < 8; i++) begin : g_rotate
+    logic [7:0]       select;
+    logic [7:0][31:0] terms;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      rotated[255 - 32 * i -: 32] = beat_data[255 - 32 * ((i + int'(strip_words)) % 8) -: 32];
-      leading[7 - i] = 4'(i) + {1'b0, strip_words} < 4'd8;
+    assign select = strip_select[i];
+
+    for (genvar s = 0; s < 8; s++) begin : g_term
+      assign terms[s] = {32{select[s]}} & beat_data[255 - 32 * ((i + s) % 8) -: 32];
     end
-    for (int i = 0; i < 8; i++) begin
-      lag_half[255 - 32 * i -: 32] = leading[7 - i] ? previous_q[255 - 32 * i -: 32]
-                                                    : rotated[255 - 32 * i -: 32];
-      end_half[255 - 32 * i -: 32] = leading[7 - i] ? rotated[255 - 32 * i -: 32] : 32'd0;
-    end
+
+    assign rotated[255 - 32 * i -: 32] = terms[0] | terms[1] | terms[2] | terms[3]
+                                       | terms[4] | terms[5] | terms[6] | terms[7];
   end
 
   // A beat counts for the strip when it is past the header-only first beat.
@@ -122,7 +122,7 @@ module writer
   always_comb begin
     produce_lag = 1'b0;
     produce_end = 1'b0;
-    if (strip_words == 3'd0) begin
+    if (none) begin
       produce_lag = beat_counts;
     end else begin
       produce_lag = past_strip;
@@ -133,9 +133,7 @@ module writer
   // The start beat always has a half to store if it has one at all, so only later beats
   // compare their index with the registered count.
   assign half_a_valid = (produce_lag | produce_end) & (beat_sop | more_q);
-  assign half_a       = (strip_words == 3'd0) ? beat_data : (produce_lag ? lag_half : end_half);
   assign half_b_valid = produce_lag & produce_end & ~beat_sop & (split_q ? more_q : two_more_q);
-  assign half_b       = end_half;
   assign index_odd    = ~beat_sop & half_index_q[0];
 
   // STAGING
@@ -180,36 +178,87 @@ module writer
   assign take_sop     = take & beat_sop;
   assign use_a        = step & half_a_valid & ~split_q & ~dead_now;
   assign use_b        = take & half_b_valid & (split_q | ~index_odd) & ~dead_now;
+  assign split_next   = double_chunk | (split_q & ~take);
 
   // CHUNK ASSEMBLY
   logic ends_here;
   logic complete_now;
   logic start_now;
-  logic [255:0] write_north;
-  logic [255:0] write_south;
+  logic load_south;
 
   assign ends_here = take & beat_eop;
 
   always_comb begin
     complete_now = 1'b0;
     start_now    = 1'b0;
-    write_north  = north_q;
-    write_south  = half_a;
+    load_south   = 1'b0;
     if (use_a & ~index_odd) begin
       start_now    = 1'b1;
-      write_north  = half_a;
-      write_south  = half_b;
       complete_now = use_b | ends_here;
+      load_south   = complete_now;
     end else if (use_a) begin
       complete_now = 1'b1;
-      write_south  = half_a;
+      load_south   = 1'b1;
     end else if (use_b) begin
       start_now    = 1'b1;
-      write_north  = half_b;
       complete_now = 1'b1;
+      load_south   = 1'b1;
     end else if (ends_here & north_valid_q & ~dead_now) begin
       complete_now = 1'b1;
-      write_south  = south_q;
+    end
+  end
+
+  // STAGING DATA
+  // A staged half is either the end half (the leading words of this beat) or the lag half
+  // (the kept beat's leading words and this beat's trailing words). The choice depends only
+  // on registered state, because the cases that the write conditions exclude do not load the
+  // register, and it is made in each 64-bit group from that group's own copies of the state.
+  logic [255:0] write_north;
+  logic [255:0] write_south;
+  logic [3:0]   end_north;
+  logic [3:0]   end_south;
+
+  for (genvar g = 0; g < 4; g++) begin : g_stage_select
+    logic past_strip_copy_q;
+    logic more_copy_q;
+    logic split_copy_q;
+    logic odd_copy_q;
+    logic lag_first;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        split_copy_q <= 1'b0;
+      end else begin
+        split_copy_q <= split_next;
+      end
+      if (take) begin
+        past_strip_copy_q <= beat_counts;
+      end
+      if (take | double_chunk) begin
+        more_copy_q <= more_next;
+        odd_copy_q  <= index_next[0];
+      end
+    end
+
+    // a later beat of a stripped fragment whose lag half starts a chunk
+    assign lag_first    = ~strip_none[g] & ~strip_sop[g] & past_strip_copy_q & more_copy_q
+                        & ~split_copy_q & ~odd_copy_q;
+    assign end_north[g] = ~lag_first;
+    assign end_south[g] = strip_none[g] | strip_sop[g] | ~past_strip_copy_q | lag_first;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      if (strip_leading[7 - i]) begin
+        write_north[255 - 32 * i -: 32] = end_north[i / 2] ? rotated[255 - 32 * i -: 32]
+                                                           : previous_q[255 - 32 * i -: 32];
+        write_south[255 - 32 * i -: 32] = end_south[i / 2] ? rotated[255 - 32 * i -: 32]
+                                                           : previous_q[255 - 32 * i -: 32];
+      end else begin
+        write_north[255 - 32 * i -: 32] = end_north[i / 2] ? 32'd0 : rotated[255 - 32 * i -: 32];
+        write_south[255 - 32 * i -: 32] = end_south[i / 2] ? 32'd0 : rotated[255 - 32 * i -: 32];
+      end
     end
   end
 
@@ -255,7 +304,7 @@ module writer
       number_valid_q <= 1'b0;
       split_q        <= 1'b0;
     end else begin
-      split_q <= double_chunk | (split_q & ~take);
+      split_q <= split_next;
       if (dead_now & ~take_sop) begin
         pending_q      <= 1'b0;
         north_valid_q  <= 1'b0;
@@ -286,8 +335,8 @@ module writer
   logic clock_north;
   logic clock_south;
 
-  assign gate_north = complete_now | start_now;
-  assign gate_south = complete_now;
+  assign gate_north = start_now;
+  assign gate_south = load_south;
 
   clock_gate u_gate_north (
     .clk         (clk),
@@ -331,8 +380,10 @@ module writer
     end
   end
 
+  // The entry and its next chunk follow the free list while no link waits, so they hold the
+  // values of the pop that raised the request without waiting for the pop itself.
   always_ff @(posedge clk) begin
-    if (pop & previous_chunk_q & ~take_sop) begin
+    if (~link_pending_q) begin
       link_entry_q     <= last_number_q;
       link_data_q.next <= pop_chunk;
       link_data_q.used <= 6'd63;
@@ -352,9 +403,6 @@ module writer
 
   assign owed_current_now = take_sop | current_owed_q;
 
-  logic [11:0] index_next;
-  logic        more_next;
-  logic        two_more_next;
   logic        beyond2;
   logic        beyond3;
 
@@ -417,8 +465,6 @@ module writer
 
   always_ff @(posedge clk) begin
     if (take) begin
-      strip_beat_q  <= strip_beat;
-      strip_words_q <= strip_words;
       if (beat_sop) begin
         halves_q <= {1'b0, header_stored_m1[15:5]} + 12'd1;
       end
@@ -474,12 +520,15 @@ module writer
     end
   end
 
+  // The first position and number of a fragment, and the position of its first number taken
+  // ahead of its verdict, follow the free list until that pop, so their loads do not wait
+  // for the pop.
   always_ff @(posedge clk) begin
-    if (pop & (take_sop | ~popped_any_q)) begin
+    if (take_sop | ~popped_any_q) begin
       fragment_base_q <= pop_position;
       first_number_q  <= pop_chunk;
     end
-    if (pop & ~spec_valid_q) begin
+    if (~spec_valid_q) begin
       spec_base_q <= pop_position;
     end
     if (pop) begin
@@ -553,8 +602,22 @@ module writer
   assign chunks_last  = queue_last_q[0];
 
   // CHECKS
+  // The checks start once the core has been reset, because every register is unknown
+  // before that. The flag is read by the checks alone.
+  logic checking_q;
+
+  initial begin
+    checking_q = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (~rst) begin
+    if (rst) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q & ~rst) begin
       assert (~(pop & ~pop_ready));
       assert (~(chunks_push & queue_valid_q[1] & ~chunks_take));
       assert (~((complete_now | start_now) & pending_q & ~written));
