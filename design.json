@@ -90,8 +90,8 @@
       "+test=chunks",
       "+test=rules",
       "+test=registers",
-      "+test=reset_chip +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_lane"
+      "+test=reset_chip +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_lane +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/plan.rst",

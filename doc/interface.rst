@@ -5,7 +5,7 @@ The block ``fre`` receives decrypted inner IPv4 packets on four lanes,
 reassembles fragmented datagrams and sends whole packets and datagrams on
 one egress stream. This note gives everything that can be seen at its
 ports and registers. Sizes that depend on ``LANE_FIFO_DEPTH`` are given for
-the built depth of 8.
+the built depth of 6.
 
 Ports
 -----

@@ -1833,6 +1833,69 @@ package fre_bench_pkg;
       settle();
       check_all("after fragments with bad headers");
 
+      // A one-beat packet whose header length points past its beat fails the
+      // checks, and it must leave with nothing behind it on the merge stream.
+      for (int k = 0; k < 4; k++) begin
+        byte_q_t   h;
+        fre_packet lone;
+        longint    packets_before;
+        int        waited;
+        d = generator.datagram(16'(16'h50c0 + k), 200, 5);
+        h = generator.header(9 + 2 * k, 100, d.ip_id, 0, k % 2, 8 * k, d.protocol, d.source,
+                             d.destination);
+        while (h.size() > 20 + 4 * k) void'(h.pop_back());
+        lone = generator.raw(k, d.sa, h);
+        packets_before = egress_packets;
+        send(lone);
+        wait_lanes_idle();
+        waited = 0;
+        while (egress_packets == packets_before && waited < 400) begin
+          cycles(4);
+          waited += 4;
+        end
+        if (egress_packets == packets_before)
+          fail($sformatf("a one-beat packet of IHL %0d on lane %0d did not leave alone", 9 + 2 * k, k));
+        settle();
+      end
+      check_all("after one-beat packets with long header lengths");
+
+      // Offset-zero fragments with a header longer than a beat that end in
+      // their third beat, first and last in their datagrams.
+      begin
+        int shapes[6][2] = '{'{9, 32}, '{12, 24}, '{12, 32}, '{15, 8}, '{15, 16}, '{15, 32}};
+        foreach (shapes[k]) begin
+          int ihl;
+          int head;
+          ihl = shapes[k][0];
+          head = shapes[k][1];
+          d = generator.datagram(16'(16'h50d0 + k), head + 48, ihl);
+          if (k % 2) begin
+            send(generator.fragment(d, k % 4, head, 48));
+            send(generator.fragment(d, k % 4, 0, head));
+          end
+          else begin
+            send(generator.fragment(d, k % 4, 0, head));
+            send(generator.fragment(d, k % 4, head, 48));
+          end
+        end
+        settle();
+        check_all("after long-header offset-zero fragments of three beats");
+      end
+
+      // Seven holes, then a fragment that shrinks a lower hole and so leaves the
+      // seventh slot to the commit as it was read, then the top hole filled from
+      // that slot's tail, then the rest.
+      for (int k = 0; k < 2; k++) begin
+        d = generator.datagram(16'(16'h50e0 + k), 256, 5);
+        for (int i = 0; i < 6; i++) send(generator.fragment(d, 2, 16 * i + 16, 8));
+        send(generator.fragment(d, 2, 8 * k, 8));
+        send(generator.fragment(d, 2, 104, 152));
+        send(generator.fragment(d, 2, 8 - 8 * k, 8));
+        for (int i = 0; i < 5; i++) send(generator.fragment(d, 2, 16 * i + 24, 8));
+        settle();
+      end
+      check_all("after filling the seventh hole slot");
+
       // arrival orders, options and the header of the first fragment
       for (int k = 0; k < 12; k++) begin
         fre_packet order[$];
