@@ -36,27 +36,27 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Each SRAM clock pin joins the leaf net, of the tree that its net now roots,
-# that passes nearest to the pin.
+# Each SRAM clock pin joins the register leaf net, of the tree that its net
+# now roots, that passes nearest to the pin.
 proc leaf_nets {net} {
   set leaves {}
-  set clock_loads 0
+  set register_loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set leaves [concat $leaves [leaf_nets [$output getNet]]]
         }
       }
-    } else {
-      incr clock_loads
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr register_loads
     }
   }
-  if {$clock_loads > 0} {
+  if {$register_loads > 0} {
     lappend leaves $net
   }
   return $leaves
@@ -82,6 +82,9 @@ foreach entry $sram_clocks {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {$best eq "NULL"} {
+    error "no register leaf found for [[$iterm getInst] getName]"
   }
   $iterm connect $best
   puts [format "cts: %s/%s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \

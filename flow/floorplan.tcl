@@ -48,14 +48,6 @@ puts [format "die: %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization 
   $die_width $die_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
-# SYNTHESIS BUFFERS
-# The buffers that ABC inserts are sized for its own load model. They are
-# taken out here and placement-aware repair puts back those that are needed.
-set buffers [llength [$block getInsts]]
-remove_buffers
-set buffers [expr {$buffers - [llength [$block getInsts]]}]
-puts "netlist: $buffers synthesis buffers removed, [llength [$block getInsts]] instances"
-
 # SCAN FLOPS
 source $flow/scripts/scan_swap.tcl
 read_sdc $::env(FRE_SDC)
@@ -148,13 +140,13 @@ set pin_pitch 0.624
 set lane_span [expr {$core_height / 4}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set centre [snap [expr {$margin + ($lane + 0.5) * $lane_span}] 0.048]
-  place_pin -pin_name rx_fclk$lane -layer M4 -location [list 0 $centre] -pin_size {0.2 0.024}
+  place_pin -pin_name rx_fclk$lane -layer M4 -location [list 0 $centre] -pin_size {0.2 0.024} -force_to_die_boundary
   for {set bit 0} {$bit < 72} {incr bit} {
     set step [expr {$bit < 36 ? $bit - 36 : $bit - 35}]
-    place_pin -pin_name "rx_data${lane}\[$bit\]" -layer M4 -pin_size {0.2 0.024} \
+    place_pin -pin_name "rx_data${lane}\[$bit\]" -layer M4 -pin_size {0.2 0.024} -force_to_die_boundary \
       -location [list 0 [expr {$centre + $step * $pin_pitch}]]
   }
-  place_pin -pin_name rx_pause$lane -layer M4 -pin_size {0.2 0.024} \
+  place_pin -pin_name rx_pause$lane -layer M4 -pin_size {0.2 0.024} -force_to_die_boundary \
     -location [list 0 [expr {$centre + 38 * $pin_pitch}]]
 }
 
@@ -172,7 +164,7 @@ for {set bit 0} {$bit < 256} {incr bit} {
 set egress_pitch [expr {floor(($core_height - 2) / [llength $egress] / 0.048) * 0.048}]
 set y [snap [expr {$margin + ($core_height - ([llength $egress] - 1) * $egress_pitch) / 2}] 0.048]
 foreach pin $egress {
-  place_pin -pin_name $pin -layer M4 -location [list $die_width $y] -pin_size {0.2 0.024}
+  place_pin -pin_name $pin -layer M4 -location [list $die_width $y] -pin_size {0.2 0.024} -force_to_die_boundary
   set y [expr {$y + $egress_pitch}]
 }
 
@@ -194,16 +186,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set south_pitch 1.44
 set centre [snap [expr {$die_width / 2}] 0.048]
-place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.2}
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 4 * $south_pitch}] 0] -pin_size {0.024 0.2}
+place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.2} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 4 * $south_pitch}] 0] -pin_size {0.024 0.2} -force_to_die_boundary
 set x [expr {$centre - 8 * $south_pitch - ([llength $register] - 1) * $south_pitch}]
 foreach pin $register {
-  place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.2}
+  place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.2} -force_to_die_boundary
   set x [expr {$x + $south_pitch}]
 }
 set x [expr {$centre + 8 * $south_pitch}]
 foreach pin $test {
-  place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.2}
+  place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.2} -force_to_die_boundary
   set x [expr {$x + $south_pitch}]
 }
 

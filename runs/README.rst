@@ -25,4 +25,28 @@ estimate, because those views are typical only and abstract.
      - -1.5
      - not run
      - not run
-     - 62,059 die, 14,266 cells
+     - 62,673 die, 14,266 cells
+   * - `02 <run02.rst>`_
+     - placement
+     - -399.5
+     - -317.7
+     - -12.5
+     - not run
+     - not run
+     - 61,399 die, 13,506 cells
+   * - `03 <run03.rst>`_
+     - placement
+     - -54.2
+     - -7.9
+     - -4.2
+     - not run
+     - not run
+     - 61,399 die, 13,170 cells
+   * - `04 <run04.rst>`_
+     - placement, global route
+     - -52.1
+     - -1.2
+     - -11.5
+     - 0
+     - not run
+     - 61,399 die, 13,197 cells

@@ -8,7 +8,7 @@ flow and the paths that the RTL must shorten.
 Synthesis gave 88,774 cells in 30,893 um2, of which 11,919 um2 are standard
 cells and the rest the eleven macros. The 18,679 flops come with 10,101
 single inverters, because the only scan-compatible flops have QN alone, and
-with 7,177 buffers from ABC, which the floorplan removes.
+with 7,177 buffers from ABC, which the floorplan removed in this run.
 
 ::
 

@@ -12,13 +12,29 @@ set failures 0
 # shows as an STA warning in the log, which the Makefile rejects.
 read_sdc $::env(FRE_SDC)
 estimate_parasitics -placement
-check_setup -unconstrained_endpoints > $build/reports/ci_unconstrained.txt
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+# in shift mode every flop behind a gate would look unclocked. There the case
+# analysis on scan_en is lifted, so those flops are clocked by scan_clk as
+# sign-off times them, and the scan enable pins, constant in the mode, are
+# not counted.
+set lifted 0
+if {[regexp {shift} [file tail $::env(FRE_SDC)]]} {
+  unset_case_analysis [get_ports scan_en]
+  set lifted 1
+}
+check_setup -verbose -unconstrained_endpoints > $build/reports/ci_unconstrained.txt
 set file [open $build/reports/ci_unconstrained.txt]
-set text [read $file]
+set unconstrained {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^  (\S+)$} $line -> pin] && !($lifted && [string match */SE $pin])} {
+    lappend unconstrained $pin
+  }
+}
 close $file
-if {[regexp {There (are|is) ([0-9]+) unconstrained endpoint} $text -> verb count]} {
-  puts "ci: FAIL $count unconstrained endpoints in [file tail $::env(FRE_SDC)]"
-  puts $text
+if {[llength $unconstrained] > 0} {
+  puts "ci: FAIL [llength $unconstrained] unconstrained endpoints in [file tail $::env(FRE_SDC)]"
+  puts [join [lrange $unconstrained 0 19] \n]
   incr failures
 } else {
   puts "ci: every endpoint constrained in [file tail $::env(FRE_SDC)]"

@@ -8,4 +8,4 @@ read_db $build/4_place.odb
 set_thread_count $::env(FRE_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_report_file $build/reports/4_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/4_place_congestion.rpt
