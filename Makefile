@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn gplace place congestion cts route final ci-place clean-flow FORCE
+.PHONY: all synth floorplan pdn gplace place congestion cts route final ci ci-place signoff clean-flow FORCE
 all: final
 
 # SOURCES
@@ -169,6 +169,17 @@ ci-place: $(BUILD)/4_1_gplace.odb
 	  if grep -E "$(SDC_UNMATCHED)" $$log; then echo "ci: FAIL constraints of $$mode match nothing"; exit 1; fi; \
 	  grep -E "^ci" $$log; \
 	done
+
+# SIGN-OFF
+# The installed signoff command judges the layout; the own checks cover what it does not measure.
+ci:
+	tclsh scripts/ci.tcl
+
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/fre.toml -j $(THREADS)
+	$(MAKE) checks
+
+include scripts/checks.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -21,6 +21,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The core holds the synthesized cells and the macros at 52% utilization with
 # an aspect of 1.5. Heights are multiples of 2.16 um, which is eight rows and
 # 45 M4 tracks, so macros placed from the core edges keep their pins on track.
+# The height is rounded to the nearest step, which keeps the utilization
+# within about half a point of 52%.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,7 +41,7 @@ if {$::env(FRE_DIE_SIZE) ne ""} {
   set core_height [expr {$die_height - 2 * $margin}]
 } else {
   set core_area [expr {($cell_area + $macro_area) / 0.52}]
-  set core_height [expr {ceil(sqrt($core_area / 1.5) / 2.16) * 2.16}]
+  set core_height [expr {round(sqrt($core_area / 1.5) / 2.16) * 2.16}]
   set core_width [expr {floor(1.5 * $core_height / 0.432) * 0.432}]
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]

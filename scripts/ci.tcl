@@ -29,13 +29,20 @@ set reports [expr {[info exists env(SIGNOFF_OUT)] ? $env(SIGNOFF_OUT) : "build/s
 set placed $build/4_1_gplace.odb
 
 # FUNCTION
-step function "" signoff run signoff/fre.toml --only lock,design,bench -j $threads --out $reports/ci_function
+step function "" signoff run signoff/fre.toml --only lock,design,bench,mutants -j $threads --out $reports/ci_function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow "" make ci-place
 
 # CONSTRAINTS ON THE PLACED DATABASE
 step early "" signoff run signoff/fre.toml --early $placed -j $threads --out $reports/ci_early
+
+# OWN CHECKS
+step xprop "" make check-xprop
+step "xprop case" "" make check-xprop-case
+step "scan case" "" make check-scan-case
+step vt "" make check-vt FINAL_ODB=$placed SYNTH_NETLIST=$build/1_synth.v
+step "vt case" "" make check-vt-case FINAL_ODB=$placed SYNTH_NETLIST=$build/1_synth.v
 
 # FLOORPLAN
 set env(FLOORPLAN_DB) $placed
