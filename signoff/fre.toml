@@ -135,7 +135,4 @@ sources.VSS = [
   ["M9", 250, 42], ["M9", 250, 46], ["M9", 250, 50], ["M9", 250, 54], ["M9", 250, 58],
   ["M9", 250, 92], ["M9", 250, 96], ["M9", 250, 100], ["M9", 250, 104], ["M9", 250, 108],
   ["M9", 250, 142], ["M9", 250, 146], ["M9", 250, 150], ["M9", 250, 154], ["M9", 250, 158],
-  ["M9", 300, 42], ["M9", 300, 46], ["M9", 300, 50], ["M9", 300, 54], ["M9", 300, 58],
-  ["M9", 300, 92], ["M9", 300, 96], ["M9", 300, 100], ["M9", 300, 104], ["M9", 300, 108],
-  ["M9", 300, 142], ["M9", 300, 146], ["M9", 300, 150], ["M9", 300, 154], ["M9", 300, 158],
 ]
