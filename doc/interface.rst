@@ -453,7 +453,9 @@ Counters are 32 bits wide and wrap. RC means read-only, with a write of
 any value clearing the counter. An event in the same cycle as the clearing
 write is lost, and so is a latency in the same cycle as a write to
 ``LATENCY_MAX``. Packets lost inside a lane FIFO at a lane reset are not
-counted in ``LANE_PACKETS``.
+counted in ``LANE_PACKETS``. The lane counters count a packet when the
+merge takes its last beat from the lane FIFO, at most two beats before the
+core takes that beat.
 
 The latency is the number of core cycles from the transfer of the last
 beat of the fragment that completes a datagram out of the lane merge to

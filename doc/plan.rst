@@ -44,11 +44,14 @@ the datagram.
    * - ``lane_fifo`` (x4)
      - ``rx_fclkN`` and ``core_clk``
      - asynchronous FIFO of ``LANE_FIFO_DEPTH`` beats with Gray pointers,
-       the lane's pause register, and the read-side flags that the merge uses
+       the lane's pause register, a 280-bit head register on the read side
+       that takes each entry as soon as the synchronized write pointer shows
+       it, and the read-side flags that the merge uses
    * - ``merge``
      - ``core_clk``
      - round robin over the lanes at packet boundaries, ends a packet cut by
-       a lane reset
+       a lane reset, holds up to two beats (output register and skid) so that
+       the core's ready loads only the output register
    * - ``parse``
      - ``core_clk``
      - IPv4 header checks, fragment classification, key and set, byte count
@@ -394,9 +397,12 @@ words).
      - 61.5
 
 So the slice carries about 60 Gb/s at depth 8 and 65 Gb/s at depth 12 at
-best, against the 200 Gb/s that is its quarter of the chip. The same bench of
-the lane path measured 52, 55 and 61 Gb/s at depths 6, 8 and 12 with four lanes
-of 1,500-byte packets, close to the right-hand column. Depth 6 can be
+best, against the 200 Gb/s that is its quarter of the chip. A unit bench of
+the lane path, before the FIFO head register and the merge skid were added,
+measured 52, 55 and 61 Gb/s at depths 6, 8 and 12 with four lanes of
+1,500-byte packets. The workload run of the top-level testbench on the built
+design at depth 6 measures 40 to 41 Gb/s (55 Gb/s when it was built at
+depth 8). Depth 6 can be
 lower still, since a served lane may be stopped for a moment. No depth from 6 to 12
 and no merge at packet boundaries removes this, because hiding a lane's rate
 needs whole-packet buffering of about 50 beats a lane. The conflict is left
@@ -938,9 +944,9 @@ placed count is nearest 50,000, and it is the value in ``rtl/fre.sv``, which
 nothing overrides. The throughput targets hold at every accepted depth, and
 ``PAUSE_LEVEL`` stays 4. Depth 8 or more keeps a served lane at its full rate.
 
-.. |synthesized_cells| replace:: not yet counted
-.. |placed_estimate| replace:: not yet estimated
-.. |chosen_depth| replace:: 8, as planned
+.. |synthesized_cells| replace:: 88,774 (run 01); 80,197 (run 02)
+.. |placed_estimate| replace:: 99,500 to 104,000; run 01 placed 92,353 before the tree and hold repair
+.. |chosen_depth| replace:: 6, the smallest accepted depth
 
 .. list-table::
    :header-rows: 1
@@ -953,6 +959,15 @@ nothing overrides. The throughput targets hold at every accepted depth, and
      - |placed_estimate|
    * - ``LANE_FIFO_DEPTH`` chosen
      - |chosen_depth|
+
+The first synthesis came out at about 1.8 times the count that the plan
+needs for 50,000 placed cells, mostly because the design holds about 20,000
+flops and every scan flop of the kit has only an inverted output. No
+accepted depth reaches 50,000, so we chose depth 6, the nearest. Timing
+work on the RTL then brought the count down. At depth 6 the final RTL
+synthesizes to 66,272 cells and places to 69,369 before the tree (placement
+p6 of the core timing work, run 05). The limit of the sign-off size check
+is 150,000 synthesized cells.
 
 Verification plan
 -----------------
