@@ -226,8 +226,10 @@ Two kinds of packet leave the block.
   bit and the offset cleared, and the header checksum updated for those
   two fields (RFC 1624). Every other header byte, options and the
   don't-fragment bit included, is that fragment's. The payload follows in
-  offset order. Bytes past the end of the last beat are zero for a
-reassembled datagram and as received for an unfragmented packet.
+  offset order.
+
+Bytes past the end of the last beat are zero for a reassembled datagram
+and as received for an unfragmented packet.
 
 Unfragmented packets from one lane leave in the order in which they
 arrived. Reassembled datagrams leave in the order in which they became
