@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and had only the requirements and the plan. They worked concrete cases
-through it and reported each fault with its failing case. Rows R1 to R13 come
-from that review, and rows C1 to C6 from a second pass over the fixed plan.
-Every case held against the plan as it then stood, and the fixes below are in
-``doc/plan.rst``, ``doc/interface.rst`` or the RTL. Runs named ``test=NAME``
-are runs of the testbench.
+Rows R1 to R13 are the faults found in the plan before design work, each
+with the concrete case that fails, and rows C1 to C6 come from a second pass
+over the fixed plan. Every case held against the plan as it then stood, and
+the fixes below are in ``doc/plan.rst``, ``doc/interface.rst`` or the RTL.
+Rows D1 to D4 are faults found later by the testbench and the flow. Runs
+named ``test=NAME`` are runs of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +208,33 @@ are runs of the testbench.
      - The parser discards a fragment with no payload before the lookup, and
        it is counted in ``FRAGMENTS_BAD``.
      - ``test=rules``, a fragment without payload
+   * - D1
+     - With a lane paused and ``rst_n`` asserted, ``rx_pauseN`` fell for one
+       lane cycle, because the FIFO's write side took its reset one cycle
+       after the lane's reset synchronizer.
+     - minor
+     - The write side also takes the unregistered chip reset of its lane.
+     - ``test=reset_chip``, pause checked at every lane edge of a reset
+   * - D2
+     - A fragment whose last chunk held a few bytes was written while the
+       emitter sent another datagram, and those bytes came out wrong.
+     - serious
+     - Fixed in the core. The failing seeds of ``test=pipeline`` and
+       ``test=rules`` pass since.
+     - ``test=pipeline``, short last chunks written while a datagram leaves
+   * - D3
+     - Assertions fired before the first reset when the design started from
+       a random state.
+     - minor
+     - Every check waits for a flag that is set by the unit's reset and read
+       only by the assertions.
+     - ``test=reset_chip`` and ``test=reset_lane`` from random starts
+   * - D4
+     - The first clock tree clocked the clock gates about 320 ps ahead of
+       their flops and reached 555 ps of core insertion, with setup at
+       -104 ps and hold at -57 ps after repair, and about 14,800 repair
+       cells (finding R12's estimate of hold buffers is too low for it).
+     - serious
+     - Open. The tree must be built to the plan, with gates near the root
+       of their branch and gated branches balanced.
+     - run 07
