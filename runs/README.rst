@@ -50,3 +50,35 @@ estimate, because those views are typical only and abstract.
      - 0
      - not run
      - 61,399 die, 13,197 cells
+   * - `05 <run05.rst>`_
+     - clock tree
+     - -294.9
+     - -56.5
+     - -249.6
+     - not run
+     - not run
+     - 60,051 die, 12,953 cells
+   * - `06 <run06.rst>`_
+     - placement, global route
+     - -136.0
+     - -2.3
+     - -11.9
+     - 0
+     - not run
+     - 60,051 die, 12,226 cells
+   * - `07 <run07.rst>`_
+     - clock tree (trial, run 06's die)
+     - -104.0
+     - -2.4
+     - -57.0
+     - not run
+     - not run
+     - 60,051 die, 14,262 cells
+   * - `08 <run08.rst>`_
+     - placement, global route
+     - -7.9
+     - -0.02
+     - -11.2
+     - 0
+     - not run
+     - 58,805 die, 12,177 cells
