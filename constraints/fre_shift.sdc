@@ -38,6 +38,7 @@ set_output_delay {*}$outside -max 4000 $shift_outputs
 # SCAN FLOPS
 # scan_en holds every scan flop on its scan input while shifting, so nothing is captured at D. Hold is cut
 # on the paths from flops to D, because the functional paths between domains meet clock trees of different
-# latency in this mode. Paths from the ports keep their hold checks.
+# latency in this mode. Paths from the ports keep their hold checks. scripts/prove_scan_hold.sh proves from
+# the kit's own cell functions that D cannot reach the state of any SDFH flop while SE is 1.
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
 set_false_path -hold -from [all_registers] -to $scan_data_pins

@@ -22,10 +22,10 @@ CLOCKS_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
 SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 
-.PHONY: checks check-scan check-xprop check-clocks check-vt
-.PHONY: check-cases check-scan-case check-xprop-case check-clocks-case check-vt-case
+.PHONY: checks check-scan check-xprop check-clocks check-vt check-scan-hold
+.PHONY: check-cases check-scan-case check-xprop-case check-clocks-case check-vt-case check-scan-hold-case
 
-checks: check-scan check-xprop check-clocks check-vt
+checks: check-scan check-xprop check-clocks check-vt check-scan-hold
 
 check-scan:
 	scripts/check_scan.sh $(FINAL_NETLIST) $(DESIGN_TOP) $(CHECKS_BUILD)/scan $(MACRO_MODELS)
@@ -39,6 +39,10 @@ check-clocks:
 check-vt:
 	scripts/check_vt.sh $(CHECKS_BUILD)/vt $(FINAL_ODB) $(SYNTH_NETLIST) $(DESIGN_TOP)
 
+# The proof behind the shift-mode false path to the scan flops' D pins
+check-scan-hold:
+	scripts/prove_scan_hold.sh $(CHECKS_BUILD)/scan_hold
+
 # EXPECTED FAILURES
 # Each runs a check on a bad input from tests/cases and passes only when the check fails with the line named.
 define expect_failure
@@ -49,7 +53,7 @@ define expect_failure
 	@echo "expected failure seen"
 endef
 
-check-cases: check-scan-case check-xprop-case check-clocks-case check-vt-case
+check-cases: check-scan-case check-xprop-case check-clocks-case check-vt-case check-scan-hold-case
 
 check-scan-case:
 	@mkdir -p $(CHECKS_BUILD)/cases
@@ -72,3 +76,7 @@ check-vt-case:
 	  openroad -no_init -exit tests/cases/vt_slvt_swap.tcl > $(CHECKS_BUILD)/cases/slvt.log 2>&1 \
 	  || { cat $(CHECKS_BUILD)/cases/slvt.log; exit 1; }
 	$(call expect_failure,scripts/check_vt.sh $(CHECKS_BUILD)/cases/vt $(CHECKS_BUILD)/cases/slvt.odb $(SYNTH_NETLIST) $(DESIGN_TOP),$(CHECKS_BUILD)/cases/vt,^FAIL SLVT share)
+
+check-scan-hold-case:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(call expect_failure,scripts/prove_scan_hold.sh $(CHECKS_BUILD)/cases/scan_hold 0,$(CHECKS_BUILD)/cases/scan_hold,^FAIL SDFHx1_ASAP7_75t_L: D reaches the state)

@@ -41,6 +41,8 @@ step early "" signoff run signoff/fre.toml --early $placed -j $threads --out $re
 step xprop "" make check-xprop
 step "xprop case" "" make check-xprop-case
 step "scan case" "" make check-scan-case
+step "scan hold proof" "" make check-scan-hold
+step "scan hold proof case" "" make check-scan-hold-case
 step vt "" make check-vt FINAL_ODB=$placed SYNTH_NETLIST=$build/1_synth.v
 step "vt case" "" make check-vt-case FINAL_ODB=$placed SYNTH_NETLIST=$build/1_synth.v
 
