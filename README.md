@@ -81,8 +81,9 @@ if results should survive a new checkout.
   needs the planned structure (core tree from the die centre, a short
   capture tree per lane).
 - Routing, GDS, DRC, LVS, IR drop, power and the whole sign-off run have not
-  been done, so `signoff/pending` lists nothing yet; the first whole run will
-  list every miss there.
+  been done. `signoff/pending` so far lists the two misses of the tree trial
+  under the own keys `check-clocks` and `check-timing`; the first whole run
+  will list every miss of the signoff command there.
 - The placed count is above the planned 50,000 cells at every accepted depth
   (see `doc/plan.rst`, Lane FIFO depth).
 - The sustained rate with 1,500-byte packets on every lane is 40 Gb/s at
