@@ -57,10 +57,10 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call stamp,$< flow/cts.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 $(STAMPS)/shift_hold.sum: $(STAMPS)/cts.sum FORCE
-	$(call stamp,$< flow/shift_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl $(SDC_SHIFT))
+	$(call stamp,$< flow/shift_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_SHIFT))
 
 $(STAMPS)/route.sum: $(STAMPS)/shift_hold.sum FORCE
-	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
 # SYNTHESIS
 ORFS_WORK := $(abspath $(BUILD))/orfs

@@ -47,7 +47,7 @@ chunk pair at 729 ps, 149 ps after its own buffer.
 Trials
 ------
 
-Both were run from the same placement and judged before timing repair:
+Each was run from the same placement and judged before timing repair:
 
 .. list-table::
    :header-rows: 1
@@ -56,23 +56,24 @@ Both were run from the same placement and judged before timing repair:
      - setup WNS (ps)
      - hold WNS (ps)
      - lane hold WNS (ps)
-   * - stock, SRAMs on a register leaf
+   * - stock, SRAMs on the root net
+     - -208.8
+     - -361.4
+     - -14.2
+   * - gates copied to at most 64 flops each, SRAMs on a register leaf
      - -294.9
      - -249.6
      - -10.6
-   * - gates copied to at most 64 flops each
-     - -294.9
-     - -249.6
-     - -10.6
-   * - with -no_insertion_delay
+   * - as above, with -no_insertion_delay
      - -335.6
      - -231.1
      - -61.3
 
 Copying each gate so that it drives at most 64 nearby flops (314 copies)
-left the gates' branches two levels deep but did not change the balance that
-the tree builder chose, so the copies were not kept. ``-balance_levels`` gave
-the same tree as the stock run. The tree for core_clk needs a structure of
+made the gated branches two levels deep, but the free register tree still
+got eight delay buffers, and the flops still spread from 404 to 580 ps. The
+copies were therefore not kept. ``-balance_levels`` gave the same tree as
+the stock run. The tree for core_clk needs a structure of
 our own: a trunk from the die centre whose taps feed the clock gates and the
 free registers at equal depth, built with ``clock_tree_synthesis -clk_nets``
 below the taps, and an SRAM clock pin driven by its own buffer from the
