@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn gplace place congestion cts route final ci ci-place signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn gplace place congestion cts grt route final ci ci-place signoff clean-flow FORCE
 all: final
 
 # SOURCES
@@ -22,9 +22,10 @@ SDC_FUNC ?= constraints/fre_func.sdc
 SDC_SHIFT ?= constraints/fre_shift.sdc
 FLOW_SDC ?= $(SDC_FUNC)
 
-# Die outline in um, derived at the first synthesis and fixed from RTL freeze.
-# Left empty, the floorplan sizes the die from the synthesized area.
-DIE_SIZE ?=
+# Die outline in um, fixed at RTL freeze (52% utilization of cells and macros
+# at the frozen netlist). Left empty, the floorplan sizes the die from the
+# synthesized area.
+DIE_SIZE ?= 295.92 198.72
 
 # CONTENT STAMPS
 # The checkout is laid down afresh each session, so stages are ordered by the
@@ -54,12 +55,15 @@ $(STAMPS)/place.sum: $(STAMPS)/gplace.sum FORCE
 	$(call stamp,$< flow/place.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl flow/scripts/layout_boxes.tcl $(FLOW_SDC))
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
-	$(call stamp,$< flow/cts.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,$< flow/cts.tcl flow/scripts/clock_trees.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 $(STAMPS)/shift_hold.sum: $(STAMPS)/cts.sum FORCE
 	$(call stamp,$< flow/shift_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_SHIFT))
 
-$(STAMPS)/route.sum: $(STAMPS)/shift_hold.sum FORCE
+$(STAMPS)/grt.sum: $(STAMPS)/shift_hold.sum FORCE
+	$(call stamp,$< flow/grt.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
+
+$(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
 # SYNTHESIS
@@ -120,7 +124,10 @@ $(BUILD)/5_1_cts.odb: $(STAMPS)/cts.sum $(BUILD)/4_place.odb
 $(BUILD)/5_cts.odb: $(STAMPS)/shift_hold.sum $(BUILD)/5_1_cts.odb
 	$(call openroad_stage,flow/shift_hold.tcl,5_2_shift_hold)
 
-$(BUILD)/6_final.odb: $(STAMPS)/route.sum $(BUILD)/5_cts.odb
+$(BUILD)/6_1_grt.odb: $(STAMPS)/grt.sum $(BUILD)/5_cts.odb
+	$(call openroad_stage,flow/grt.tcl,6_1_grt)
+
+$(BUILD)/6_final.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 	$(call openroad_stage,flow/route.tcl,6_route)
 
 # GDS
@@ -152,6 +159,7 @@ pdn: $(BUILD)/3_pdn.odb
 gplace: $(BUILD)/4_1_gplace.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/6_1_grt.odb
 route: $(BUILD)/6_final.odb
 final: $(BUILD)/6_final.gds
 

@@ -31,13 +31,23 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held back"
 
-# TREE
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# TREES
+# Designed trees (flow/scripts/clock_trees.tcl): each clock mux at its clock's
+# pin, a trunk and taps placed here, and the builder's trees only below the
+# taps and the clock gates. Clock cells are SLVT, which is about a fifth
+# faster than LVT and adds a few hundred cells to the SLVT share.
+source $flow/scripts/clock_trees.tcl
+fre_tree::build_core core_clock u_core_clock_mux.u_cell core_clk
+foreach lane {0 1 2 3} {
+  fre_tree::build_lane $lane lane${lane}_clock u_lane${lane}_clock_mux.u_cell rx_fclk$lane
+}
+detailed_placement
+clock_tree_synthesis -clk_nets [join [lmap net $fre_tree::tap_nets {$net getName}] " "] \
+  -sink_clustering_enable -dont_use_dummy_load \
+  -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
-# Each SRAM clock pin joins the register leaf net, of the tree that its net
-# now roots, that passes nearest to the pin.
+# Each SRAM clock pin joins the free register leaf net of the core tree that
+# passes nearest to the pin, so that it is clocked with the registers.
 proc leaf_nets {net} {
   set leaves {}
   set register_loads 0
@@ -71,12 +81,18 @@ proc net_distance {net x y} {
   return $nearest
 }
 
+set core_leaves {}
+foreach net $fre_tree::tap_nets {
+  if {[string match core_tap* [$net getName]]} {
+    set core_leaves [concat $core_leaves [leaf_nets $net]]
+  }
+}
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
   set best NULL
   set best_distance 1e12
-  foreach leaf [lsort -unique [leaf_nets $root]] {
+  foreach leaf [lsort -unique $core_leaves] {
     set distance [net_distance $leaf $x $y]
     if {$distance < $best_distance} {
       set best $leaf
@@ -90,6 +106,7 @@ foreach entry $sram_clocks {
   puts [format "cts: %s/%s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
+detailed_placement
 
 # PROPAGATED CLOCKS
 # Port budgets count from the mean arrival at the registers, so the
@@ -98,6 +115,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FRE_SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+fre_tree::report_branches "branches as built, slow corner"
+write_db $build/5_1_cts_tree.odb
+if {[info exists ::env(FRE_TREE_ONLY)]} { exit }
+
+# BALANCE
+# Delay cells ahead of the early branches bring each domain's branches within
+# 20 ps of its latest one (the smallest cell is about 25 ps). A lane's capture tap is left short: its column is
+# timed against the pins, and only its own skew and insertion are bounded.
+fre_tree::balance {^core$} 20 8
+foreach lane {0 1 2 3} {
+  fre_tree::balance "^lane${lane}(_packer)?\$" 20 8
+}
+detailed_placement
+estimate_parasitics -placement
+fre_tree::report_branches "branches balanced, slow corner"
 report_clock_skew
 stage_report 5_1_cts_before_repair
 

@@ -29,7 +29,7 @@ set reports [expr {[info exists env(SIGNOFF_OUT)] ? $env(SIGNOFF_OUT) : "build/s
 set placed $build/4_1_gplace.odb
 
 # FUNCTION
-step function "" signoff run signoff/fre.toml --only lock,design,bench,mutants -j $threads --out $reports/ci_function
+step function "" signoff run signoff/fre.toml --only lock,design,bench,coverage,mutants -j $threads --out $reports/ci_function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow "" make ci-place

@@ -1,0 +1,41 @@
+set build $::env(FRE_BUILD)
+set flow [file dirname [info script]]
+set platform $::env(PLATFORM_DIR)
+
+read_db $build/5_cts.odb
+source $flow/scripts/libraries.tcl
+source $flow/scripts/settings.tcl
+source $flow/scripts/timing_report.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FRE_SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 and the tree M4 to M7. M8 and M9 carry only power.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/reports/6_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report 6_1_grt
+
+# Repair on the global routes' parasitics, then route globally again from
+# scratch: the incremental router left congestion (GRT-0116) on this design
+# where a whole new route had none, and a whole route takes about a minute.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+detailed_placement
+global_route -congestion_report_file $build/reports/6_1_congestion_repaired.rpt -verbose
+estimate_parasitics -global_routing
+stage_report 6_1_grt_repaired
+
+# ANTENNAS
+# Diodes go in where the global routes break the ratio; the router then keeps to those routes.
+repair_antennas -iterations 5 -ratio_margin 20
+check_antennas
+estimate_parasitics -global_routing
+stage_report 6_1_grt_antennas
+write_db $build/6_1_grt.odb
+
