@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn gplace place congestion cts grt route final ci ci-place signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn gplace place congestion cts grt route final views ci ci-place signoff clean-flow FORCE
 all: final
 
 # SOURCES
@@ -145,6 +145,21 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/logs/6_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, abstract (pins in the floorplan's order), Liberty for SS, TT and FF,
+# netlist, SPEF and both modes' SDC, in build/views. The per-lane timing report
+# comes from make check-clocks.
+VIEWS_DIR := $(BUILD)/../views
+views: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $(VIEWS_DIR)/fre_func_no_driver.sdc
+	for corner in SS TT FF; do \
+	  FRE_VIEWS=$(abspath $(VIEWS_DIR)) FRE_VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl \
+	    > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
 
 # Congestion of the placed design, judged before the clock tree
 $(BUILD)/reports/4_place_congestion.rpt: $(BUILD)/4_place.odb

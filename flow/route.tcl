@@ -12,7 +12,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/6_2_route_drc.rpt -verbose 1
+# In run 10 the router came to 5 violations at its 7th iteration and kept
+# them through the 21st, at about 80 s an iteration; past 20 iterations the
+# violations left are listed for an ECO on the routed database.
+detailed_route -droute_end_iter 20 -output_drc $build/reports/6_2_route_drc.rpt -verbose 1
 write_db $build/6_2_route.odb
 
 # FILL

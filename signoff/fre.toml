@@ -1,5 +1,7 @@
 include = "signoff/fre.limits.toml"
 design = "design.json"
+# About 87,000 placed cells and eleven macros: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
