@@ -5,7 +5,7 @@ Rows R1 to R13 are the faults found in the plan before design work, each
 with the concrete case that fails, and rows C1 to C6 come from a second pass
 over the fixed plan. Every case held against the plan as it then stood, and
 the fixes below are in ``doc/plan.rst``, ``doc/interface.rst`` or the RTL.
-Rows D1 to D4 are faults found later by the testbench and the flow. Runs
+Rows D1 to D5 are faults found later by the testbench and the flow. Runs
 named ``test=NAME`` are runs of the testbench.
 
 .. list-table::
@@ -235,6 +235,20 @@ named ``test=NAME`` are runs of the testbench.
        -104 ps and hold at -57 ps after repair, and about 14,800 repair
        cells (finding R12's estimate of hold buffers is too low for it).
      - serious
-     - Open. The tree must be built to the plan, with gates near the root
-       of their branch and gated branches balanced.
-     - run 07
+     - The designed tree of ``flow/scripts/clock_trees.tcl``: clock gates
+       split by location to at most 64 registers, a trunk to 64 taps and
+       168 gates at equal depth, delay cells that balance the branches, and
+       SRAM clock pins on free register leaves. Gates now sit one stage
+       ahead of their registers, and setup after repair came to -5 ps at
+       the tree. Core insertion stays over 350 ps (listed in
+       ``signoff/pending``).
+     - runs 09 and 10
+   * - D5
+     - The placer put all five clock muxes together near the die's centre,
+       so ``core_clk`` took 106 ps from its pin to its mux and each lane's
+       mux drove its capture tap over 90 um with 160 ps edges.
+     - serious
+     - Each mux is moved to its clock's pin before the tree is built
+       (``fre_tree::place_at_port``); the lane capture trees are then
+       129 ps deep.
+     - run 09, trials a and b

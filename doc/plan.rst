@@ -969,6 +969,36 @@ synthesizes to 66,272 cells and places to 69,369 before the tree (placement
 p6 of the core timing work, run 05). The limit of the sign-off size check
 is 150,000 synthesized cells.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in this section and in
+``README.md``. The pass through the clock tree, global routing and detailed
+routing (runs 09 and 10) called for no RTL change: the misses it found lie
+in the tree, the repair and the router, not in the logic. The whole signoff
+run, which also checks the final netlist against the RTL, has not been made
+yet. The frozen outline follows from 52% utilization of cells and
+macros at the frozen netlist (66,272 synthesized cells, 9,982 um2, and
+19,514 um2 of macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - frozen figure
+     - value
+   * - die (width x height)
+     - 295.920 x 198.720 um
+   * - core
+     - 2.16 um inside the die on every side
+   * - utilization of cells and macros at the floorplan
+     - 52.0%
+   * - ``LANE_FIFO_DEPTH``
+     - 6
+
+The die is fixed in the ``Makefile`` (``DIE_SIZE``), so a later netlist no
+longer resizes it. After freeze, an RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit message.
+
 Verification plan
 -----------------
 

@@ -82,3 +82,19 @@ estimate, because those views are typical only and abstract.
      - 0
      - not run
      - 58,805 die, 12,177 cells
+   * - `09 <run09.rst>`_
+     - designed clock tree, repair
+     - -5.2
+     - -0.009
+     - -38.9
+     - not run
+     - not run
+     - 58,805 die, 14,270 cells
+   * - `10 <run10.rst>`_
+     - global route, repair; detailed route to iteration 21
+     - -14.3
+     - -0.18
+     - -10.4
+     - 0
+     - 5 (router's count, iteration 20)
+     - 58,805 die, 14,332 cells
