@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn gplace place congestion cts grt route final views ci ci-place signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn gplace place congestion cts grt route eco final picture-final views ci ci-place signoff clean-flow FORCE
 all: final
 
 # SOURCES
@@ -65,6 +65,9 @@ $(STAMPS)/grt.sum: $(STAMPS)/shift_hold.sum FORCE
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
+
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
+	$(call stamp,$< flow/eco.tcl flow/scripts/eco_timing.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
 # SYNTHESIS
 ORFS_WORK := $(abspath $(BUILD))/orfs
@@ -127,8 +130,22 @@ $(BUILD)/5_cts.odb: $(STAMPS)/shift_hold.sum $(BUILD)/5_1_cts.odb
 $(BUILD)/6_1_grt.odb: $(STAMPS)/grt.sum $(BUILD)/5_cts.odb
 	$(call openroad_stage,flow/grt.tcl,6_1_grt)
 
-$(BUILD)/6_final.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
+$(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 	$(call openroad_stage,flow/route.tcl,6_route)
+
+# ECO on the routed database: the extracted timing misses and the router's
+# last violations, mended with the other wires kept; then fill, the final
+# views and extraction.
+$(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb
+	$(call openroad_stage,flow/eco.tcl,7_eco)
+
+# Picture of the final layout
+$(BUILD)/reports/7_final.png: $(BUILD)/7_final.odb
+	$(OPENROAD) -no_init -exit flow/scripts/final_boxes.tcl > $(BUILD)/logs/7_final_boxes.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/7_final_boxes.log; exit 1; }
+	$(call picture,7_final)
+
+picture-final: $(BUILD)/reports/7_final.png
 
 # GDS
 # The technology file names its LEFs relative to the DEF, or the stream loses
@@ -138,10 +155,10 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+$(BUILD)/7_final.gds: $(BUILD)/7_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(abspath $(BUILD))
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=fre -rd in_def=$(BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=fre -rd in_def=$(BUILD)/7_final.def \
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/logs/6_gds.log; exit 1; }
@@ -151,14 +168,14 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 # netlist, SPEF and both modes' SDC, in build/views. The per-lane timing report
 # comes from make check-clocks.
 VIEWS_DIR := $(BUILD)/../views
-views: $(BUILD)/6_final.gds
+views: $(BUILD)/7_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	sed '/set_driving_cell/d' $(SDC_FUNC) > $(VIEWS_DIR)/fre_func_no_driver.sdc
 	for corner in SS TT FF; do \
 	  FRE_VIEWS=$(abspath $(VIEWS_DIR)) FRE_VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl \
 	    > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	cp $(BUILD)/7_final.gds $(BUILD)/7_final.v $(BUILD)/7_final.spef $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 
 # Congestion of the placed design, judged before the clock tree
@@ -175,8 +192,9 @@ gplace: $(BUILD)/4_1_gplace.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_grt.odb
-route: $(BUILD)/6_final.odb
-final: $(BUILD)/6_final.gds
+route: $(BUILD)/6_2_route.odb
+eco: $(BUILD)/7_final.odb
+final: $(BUILD)/7_final.gds
 
 # CI
 # Runs through global placement and fails on an unconstrained endpoint, a
@@ -198,9 +216,13 @@ ci-place: $(BUILD)/4_1_gplace.odb
 ci:
 	tclsh scripts/ci.tcl
 
-signoff: $(BUILD)/6_final.gds
-	signoff run signoff/fre.toml -j $(THREADS)
-	$(MAKE) checks
+# The own checks run whatever the verdict; the target fails if either fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: $(BUILD)/7_final.gds
+	signoff run signoff/fre.toml -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
+	  $(MAKE) -k checks; checks=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0
 
 include scripts/checks.mk
 

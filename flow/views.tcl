@@ -9,7 +9,7 @@ set corner $::env(FRE_VIEW_CORNER)
 set platform $::env(PLATFORM_DIR)
 set libs $platform/lib/NLDM
 
-read_db $build/6_final.odb
+read_db $build/7_final.odb
 suppress_message STA 1212
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
@@ -23,7 +23,7 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
 set_thread_count $::env(FRE_THREADS)
 
 # The flow's extraction of the routed layout (one rule set for every corner).
-read_spef $build/6_final.spef
+read_spef $build/7_final.spef
 
 set ::clock_tree_built 1
 source $views/fre_func_no_driver.sdc

@@ -16,7 +16,7 @@ MACRO_MODELS ?= $(sort $(wildcard macros/*.sv))
 MACRO_LIBS ?= $(foreach macro,$(DESIGN_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
-FINAL_ODB ?= build/flow/6_final.odb
+FINAL_ODB ?= build/flow/7_final.odb
 SYNTH_NETLIST ?= build/flow/1_synth.v
 CLOCKS_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
 SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef

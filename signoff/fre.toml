@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/7_final.odb"
+gds = "build/flow/7_final.gds"
 
 # MODES
 [[mode]]
@@ -33,7 +33,6 @@ model = ["macros/fakeregfile_128x64.sv"]
 
 # CROSSINGS
 # A FIFO side's synchronizers are cleared by that side's lane reset, which is a register of its own clock.
-# Synthesis merges the top bits of the Gray and binary read pointers, and the merged flop keeps the binary name.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*_fifo.write_gray_q", "u_lane*_fifo.end_gray_q"]
@@ -42,7 +41,7 @@ reason = "Gray write pointer and end-beat count of each lane FIFO, into the core
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*_fifo.read_gray_q", "u_lane*_fifo.read_pointer_q[3]", "u_lane*_fifo.read_open_q"]
+from = ["u_lane*_fifo.read_gray_q", "u_lane*_fifo.read_open_q"]
 gated_by = ["lane*_reset_q"]
 reason = "Gray read pointer of each lane FIFO, and the end of initialisation that opens it, into the lane clock"
 

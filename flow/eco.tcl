@@ -1,0 +1,183 @@
+set build $::env(FRE_BUILD)
+set flow [file dirname [info script]]
+set platform $::env(PLATFORM_DIR)
+
+# ECO ON THE ROUTED DATABASE
+# Reads the detailed route, extracts it, lists the router's last violations
+# and mends setup by metal-free Vt swaps; then fill, the final views and
+# extraction again.
+read_db $build/6_2_route.odb
+source $flow/scripts/libraries.tcl
+source $flow/scripts/settings.tcl
+source $flow/scripts/timing_report.tcl
+source $flow/scripts/eco_timing.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FRE_SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_2_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_2_route.spef
+}
+stage_report 6_2_route
+
+# NETS IN THE ROUTER'S VIOLATIONS
+# A violation's srcs line names its owners, plain or as net:NAME,
+# iterm:INST/PIN, bterm:PORT or inst:NAME; each net among them is taken, and
+# an instance or an obstruction is not. A violation between a wire and a
+# macro's obstruction is left: in run 11 all five lay where two stacked macros
+# abut, the pin 48 nm from the edge and the neighbour's M4 obstruction at the
+# edge, and 20 iterations of the router did not clear them.
+proc source_net {block token} {
+  set kind ""
+  regexp {^(net|iterm|bterm|inst|obstruction):(.*)$} $token -> kind token
+  set name [string map {\\ {}} $token]
+  switch -- $kind {
+    iterm {
+      set cut [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        return NULL
+      }
+      set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+      return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    bterm {
+      set bterm [$block findBTerm $name]
+      return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    inst - obstruction {
+      return NULL
+    }
+    default {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet $token]
+      }
+      return $net
+    }
+  }
+}
+
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set violations 0
+  set at_macro 0
+  set file [open $report r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr violations
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> names]} {
+      set found {}
+      set macro 0
+      # split by blanks, not as a Tcl list, so that escaped brackets stay
+      foreach name [regexp -all -inline {\S+} $names] {
+        if {[regexp {^inst:(.*)$} $name -> inst_name]} {
+          set inst [$block findInst $inst_name]
+          if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            set macro 1
+          }
+        }
+        set net [source_net $block $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend found [$net getName]
+        }
+      }
+      if {[llength $found] == 0} {
+        error "eco: no net could be read from the line: $line"
+      }
+      if {$macro} {
+        incr at_macro
+        puts "eco: left as it is, a wire against a macro's obstruction: $line"
+        continue
+      }
+      foreach name $found {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $file
+  puts "eco: $violations router violations in [file tail $report], $at_macro of them against a macro, [dict size $nets] nets in the others"
+  return [dict keys $nets]
+}
+
+proc slack_of {delay} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 0.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The router writes its report only when violations are left; its log gives the count either way.
+proc route_log_violations {log} {
+  set count -1
+  set file [open $log r]
+  while {[gets $file line] >= 0} {
+    regexp {Number of violations = ([0-9]+)} $line -> count
+  }
+  close $file
+  if {$count < 0} {
+    error "eco: no violation count in $log"
+  }
+  return $count
+}
+
+set drc_report $build/reports/6_2_route_drc.rpt
+if {[file exists $drc_report]} {
+  set violation_nets [violation_nets $drc_report]
+} elseif {[route_log_violations $build/logs/6_route.log] == 0} {
+  puts "eco: the router left no violation"
+  set violation_nets {}
+} else {
+  error "eco: the router's log counts violations, but $drc_report is missing"
+}
+if {[llength $violation_nets] > 0} {
+  puts "eco: left, in a router violation: [join $violation_nets {, }]"
+}
+set setup [slack_of max]
+set hold [slack_of min]
+puts [format "eco: extracted slack at the start: setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# TIMING REPAIR
+# Setup only, by SLVT twins on the failing paths: a twin has the same outline
+# and pins, so no wire changes (flow/scripts/eco_timing.tcl). Hold misses are
+# left. In run 11 delay cells in front of the failing pins
+# (eco_timing::hold_delay_cells, 441 cells) brought hold to -10.7 ps, but
+# the detailed router, given the new nets on this routed database, routed
+# every net again from its guide (1.4 million violations a third of the way
+# through its first iteration), so it was stopped.
+set swapped 0
+if {$setup < 0} {
+  set swapped [eco_timing::setup_vt_swap 6 5]
+}
+puts [format "eco: %d cells to SLVT; slack now: setup %.1f ps, hold %.1f ps" $swapped [slack_of max] [slack_of min]]
+
+# FILL
+# Fill and decap of both flavours, each beside cells of its own implant.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_antennas
+check_placement
+
+# VIEWS
+write_db $build/7_final.odb
+write_def $build/7_final.def
+write_verilog $build/7_final.v
+write_verilog -include_pwr_gnd $build/7_final_power.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/7_final.spef
+}
+stage_report 7_final

@@ -1,0 +1,108 @@
+namespace eval eco_timing {}
+# Timing ECO on a routed database with extracted parasitics, sourced by
+# flow/eco.tcl. repair_timing stopped with a segmentation fault on this block
+# whenever the nets carried extracted parasitics (run 11), so the ECO makes
+# its own two kinds of change:
+#  - setup: cells on failing setup paths take their SLVT twin, which has the
+#    same outline and pins, so no wire changes;
+#  - hold: a delay cell goes in front of each pin that fails hold, on a short
+#    new net beside the pin. The flow does not call this one since run 11:
+#    the new nets need the detailed router, which then routed every net of
+#    the block again (see flow/eco.tcl).
+
+proc eco_timing::vt_twin {master_name} {
+    if {![string match *_ASAP7_75t_L $master_name]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster [string range $master_name 0 end-1]SL]
+}
+
+proc eco_timing::worst {delay} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        return 0.0
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Cells of the data paths into the failing setup endpoints, worst path of each
+# endpoint, each round; a round swaps only cells whose path still fails after
+# the swaps before it.
+proc eco_timing::setup_vt_swap {rounds margin} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                       -slack_max $margin -sort_by_slack]
+        if {[llength $paths] == 0} {
+            break
+        }
+        set insts [dict create]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                dict set insts [$inst getName] $inst
+            }
+        }
+        set count 0
+        dict for {name inst} $insts {
+            set twin [vt_twin [[$inst getMaster] getName]]
+            if {$twin ne "NULL"} {
+                $inst swapMaster $twin
+                incr count
+            }
+        }
+        incr swapped $count
+        puts [format "eco: setup round %d: %d endpoints under %.1f ps, %d cells to SLVT, worst setup now %.1f ps" \
+                  $round [llength $paths] $margin $count [worst max]]
+        if {$count == 0} {
+            break
+        }
+    }
+    return $swapped
+}
+
+# One delay cell in front of each pin that fails hold, on a new net. Each
+# round takes the pins that still fail; the setup slack of the pin must cover
+# the cell's delay at SS (setup_floor, ps).
+proc eco_timing::hold_delay_cells {rounds margin cell setup_floor} {
+    set block [ord::get_db_block]
+    set inserted {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                       -slack_max $margin -sort_by_slack]
+        if {[llength $paths] == 0} {
+            break
+        }
+        # the pins first: a path found before an insertion is stale after it
+        set pins {}
+        foreach path $paths {
+            lappend pins [get_property $path endpoint]
+        }
+        set count 0
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+            if {$setup < $setup_floor} {
+                puts [format "eco: hold at %s left: setup slack %.1f ps" $name $setup]
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [$iterm getAvgXY] ok x y
+            set buffer eco_hold_[llength $inserted]
+            insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            lappend inserted $buffer
+            incr count
+        }
+        puts [format "eco: hold round %d: %d endpoints under %.1f ps, %d delay cells, worst hold now %.1f ps" \
+                  $round [llength $pins] $margin $count [worst min]]
+        if {$count == 0} {
+            break
+        }
+    }
+    return $inserted
+}

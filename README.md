@@ -58,7 +58,7 @@ on estimated wires (placement, tree or global routes, as each source says).
 | `model/`, `tb/` | reference model and self-checking top-level testbench (12 runs) |
 | `tests/unit/` | unit bench of the core; `tests/cases/` bad inputs for the own checks |
 | `constraints/` | `fre_func.sdc` and `fre_shift.sdc` |
-| `flow/` | synthesis settings and the own Tcl stages: floorplan, grid, placement, tree, route |
+| `flow/` | synthesis settings and the own Tcl stages: floorplan, grid, placement, tree, global and detailed route, ECO |
 | `scripts/` | own checks: scan shift, four-state RTL, clock figures, VT share, floorplan rules |
 | `signoff/` | `fre.limits.toml` (locked limits) and `fre.toml` |
 | `doc/` | `plan.rst` (specification), `interface.rst`, `pipeline.rst`, `design_review.rst`, `integration.rst` |
@@ -78,8 +78,9 @@ if results should survive a new checkout.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the four-state and VT checks, the floorplan check, and the expected failures of the own checks on bad inputs |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
-| `make cts`, `make grt`, `make route` | clock trees and repair, global route, detailed route with fill and extraction |
-| `make final` | through routing and GDS |
+| `make cts`, `make grt`, `make route` | clock trees and repair, global route, detailed route |
+| `make eco` | the ECO on the routed database (`flow/eco.tcl`): repair of the extracted setup and hold misses, and new wires for the changed nets and the nets in the router's last violations, the rest of the wiring kept; then fill, extraction and the final views |
+| `make final` | through routing, the ECO and GDS (`build/flow/7_final.gds`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF (a session each), netlist, SPEF and both modes' SDC; the per-lane timing report comes from `make check-clocks` |
 | `make signoff` | the GDS, then `signoff run signoff/fre.toml` and the own checks |
 
