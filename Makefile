@@ -67,7 +67,7 @@ $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call stamp,$< flow/eco.tcl flow/scripts/eco_timing.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
+	$(call stamp,$< flow/eco.tcl flow/eco_apply.tcl flow/scripts/eco_timing.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
 # SYNTHESIS
 ORFS_WORK := $(abspath $(BUILD))/orfs
@@ -138,6 +138,7 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 # views and extraction.
 $(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb
 	$(call openroad_stage,flow/eco.tcl,7_eco)
+	$(call openroad_stage,flow/eco_apply.tcl,7_eco_apply)
 
 # Picture of the final layout
 $(BUILD)/reports/7_final.png: $(BUILD)/7_final.odb

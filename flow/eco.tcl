@@ -4,8 +4,8 @@ set platform $::env(PLATFORM_DIR)
 
 # ECO ON THE ROUTED DATABASE
 # Reads the detailed route, extracts it, lists the router's last violations
-# and mends setup by metal-free Vt swaps; then fill, the final views and
-# extraction again.
+# and mends setup by metal-free Vt swaps, which it writes to a list;
+# flow/eco_apply.tcl applies them, fills and writes the final views.
 read_db $build/6_2_route.odb
 source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
@@ -152,32 +152,25 @@ puts [format "eco: extracted slack at the start: setup %.1f ps, hold %.1f ps" $s
 # the detailed router, given the new nets on this routed database, routed
 # every net again from its guide (1.4 million violations a third of the way
 # through its first iteration), so it was stopped.
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
 set swapped 0
 if {$setup < 0} {
   set swapped [eco_timing::setup_vt_swap 6 5]
 }
 puts [format "eco: %d cells to SLVT; slack now: setup %.1f ps, hold %.1f ps" $swapped [slack_of max] [slack_of min]]
 
-# FILL
-# Fill and decap of both flavours, each beside cells of its own implant.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
-  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_antennas
-check_placement
-
-# VIEWS
-write_db $build/7_final.odb
-write_def $build/7_final.def
-write_verilog $build/7_final.v
-write_verilog -include_pwr_gnd $build/7_final_power.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_final.spef
+# The changes go to a list that flow/eco_apply.tcl applies to the routed
+# database as it was written: extraction drops the router's patch wires
+# (run 11 lost 28,089 of them), so this session's database is not written.
+set file [open $build/7_eco_changes.tcl w]
+puts $file "# Written by flow/eco.tcl: the ECO's cell swaps, applied by flow/eco_apply.tcl."
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    puts $file [list swap $name [[$inst getMaster] getName]]
+  }
 }
-stage_report 7_final
+close $file
