@@ -5,7 +5,7 @@ Rows R1 to R13 are the faults found in the plan before design work, each
 with the concrete case that fails, and rows C1 to C6 come from a second pass
 over the fixed plan. Every case held against the plan as it then stood, and
 the fixes below are in ``doc/plan.rst``, ``doc/interface.rst`` or the RTL.
-Rows D1 to D5 are faults found later by the testbench and the flow. Runs
+Rows D1 to D9 are faults found later by the testbench and the flow. Runs
 named ``test=NAME`` are runs of the testbench.
 
 .. list-table::
@@ -252,3 +252,36 @@ named ``test=NAME`` are runs of the testbench.
        (``fre_tree::place_at_port``); the lane capture trees are then
        129 ps deep.
      - run 09, trials a and b
+   * - D6
+     - Fill after the detailed route stopped with DPL-0050: the fill list
+       held only LVT cells, and the ECO and repair had left SLVT cells in
+       every row.
+     - minor
+     - Fill and decap of both flavours, in the ECO stage
+       (``flow/eco_apply.tcl``).
+     - run 11
+   * - D7
+     - The ECO's database had lost every patch wire of the router (28,089
+       M2 minimum-area misses in ``routing``, 26 shapes missing from the
+       GDS in ``lvs`` and ``drc``): it was written after extraction, which
+       drops them.
+     - serious
+     - The ECO runs in two sessions; the database is written before the
+       only extraction of its session.
+     - run 11, second signoff run
+   * - D8
+     - Stacked macros abut, so five pins 48 nm from a macro's edge face the
+       neighbour's M4 obstruction across the edge; 17 router iterations
+       left those five spacing violations.
+     - minor
+     - None in this pass: a gap between stacked macros needs a new
+       floorplan and a whole new layout. Listed in ``signoff/pending``.
+     - run 11
+   * - D9
+     - One tie-low cell drives 354 pins across the die (reset synchronizers'
+       first stages and SRAM data inputs), with an 18.4 ns edge at SS, and
+       313 ports meet logic without a buffer.
+     - minor
+     - None in this pass: the flow needs tie-fanout repair and port buffers
+       from the floorplan on. Listed in ``signoff/pending``.
+     - run 11

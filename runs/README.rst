@@ -98,3 +98,11 @@ estimate, because those views are typical only and abstract.
      - 0
      - 5 (router's count, iteration 20)
      - 58,805 die, 14,332 cells
+   * - `11 <run11.rst>`_
+     - detailed route, ECO, GDS, whole signoff run (FAIL)
+     - -9.3
+     - -0.02
+     - -23.9 (FF)
+     - 0 (run 10)
+     - 5 (router); deck clean on 120 of 600 windows
+     - 58,805 die, 14,332 cells

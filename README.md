@@ -8,15 +8,14 @@ through, and reassembles fragmented datagrams in a 512-chunk buffer before
 sending them to the rules engine on a valid/ready stream. It holds eleven
 SRAM macros and, at `LANE_FIFO_DEPTH` 6, about 69,000 cells before the clock tree and 86,800 after it and timing repair.
 
-![globally routed layout, run 10](runs/run10_grt.png)
+![final layout, run 11](runs/run11_final.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
-are complete, and the RTL is frozen (below). The designed clock trees are
-built (run 09), and global routing has no overflow with timing within
-15 ps at SS (run 10). Detailed routing came to 5 violations and was not
-finished, so no fill, GDS or whole `signoff` run exists yet. The run table
-is in [runs/README.rst](runs/README.rst), and every known miss is in
-`signoff/pending`.
+are complete, and the RTL is frozen (below). Run 11 took the block through
+detailed routing, an ECO on the routed database, fill and GDS, and made a
+whole `signoff` run in both modes: the verdict is SIGNOFF FAIL, with every
+failing item listed in `signoff/pending` and in the table below. The run
+table is in [runs/README.rst](runs/README.rst).
 
 ## RTL freeze
 
@@ -29,25 +28,29 @@ its commit message. `doc/plan.rst` (RTL freeze) gives the figures.
 ## Targets against results
 
 Figures come from the commit that last changed this table, on the RTL and
-flow of that commit. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specified uncertainty,
-on estimated wires (placement, tree or global routes, as each source says).
+flow of that commit. Timing is with 5% OCV and the specified uncertainty, on
+wires extracted from the final layout unless a row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk setup, func | slack >= 0 | -14.3 ps WNS, -0.18 ns TNS after global route and repair | [run 10](runs/run10.rst) |
-| lane setup, func | slack >= 0 | +425.8 ps after global route | run 10 |
-| hold, both modes, SS and FF | slack >= 0 | core -10.4 ps, lanes +5.4 ps at SS after global route; shift +10.0 ps at the tree; FF not read on its own | run 10, [run 09](runs/run09.rst), open |
-| core_clk skew / insertion | 80 ps / 350 ps | branches within 25 ps at 372 to 398 ps, latest register 430 ps (tree stage, M5 wires); not measured on extracted wires | run 09, open |
-| lane capture skew / insertion / spread | 80 / 350 / 120 ps | capture registers within 3.7 ps at 127 to 132 ps (tree stage); spread not measured on extracted wires | run 09, open |
-| SLVT share | <= 28% of cells | 12.2% after the tree and repair (flow count) | run 09 |
+| core_clk setup, func | slack >= 0 | -9.3 ps WNS, -19.4 ps TNS, 3 endpoints (signoff, SS) | [run 11](runs/run11.rst) |
+| lane setup, func | slack >= 0 | met (+438.9 ps or more, flow report on extracted wires) | run 11 |
+| hold, func | slack >= 0 | -23.9 ps at FF, 100 endpoints, all at the hole SRAMs' inputs (signoff) | run 11 |
+| hold, shift | slack >= 0 | -120.6 ps at SS, -86.9 ps at FF, from `scan_in[7]` (signoff) | run 11 |
+| core_clk skew / insertion | 80 ps / 350 ps | 142.5 / 486.7 ps SS func, 127.0 / 366.5 ps FF func; shift 580.1 ps SS (own check, extracted) | run 11 |
+| lane capture skew / insertion / spread | 80 / 350 / 120 ps | 4.4 / 231.1 / 4.6 ps SS func; shift insertion 402.0 ps SS, 279.4 ps FF (own check, extracted) | run 11 |
+| clock-pin slew at TT (signoff) | 60 ps | 178 ps at the egress entry flops, 184 of 18,356 pins over | run 11 |
+| SLVT share | <= 28% of cells | 12.7% (own check on the final layout) | run 11 |
 | starting utilization | 52% | 52.0% (die 295.92 x 198.72 um) | run 08 |
-| static IR drop | <= 3% per rail | not run | open |
+| static IR drop | <= 3% per rail | VDD 4.08%, VSS 5.06% at the free-list SRAM (signoff) | run 11 |
+| DRC and LVS | clean | DRC clean on the deck's 120 sampled windows of 600; LVS clean (signoff) | run 11 |
+| power | reported | 113.1 mW at TT on the signoff workload | run 11 |
 | cycles per 100 beats | <= 100 | 100 | `signoff --only bench` |
 | cycles per 100 fragments | <= 200 | 184 | `signoff --only bench` |
 | reassembly latency | <= 11 cycles | 9 | `signoff --only bench` |
 | coverage, lines and branches | >= 90% | 99.5% and 99.2% | `signoff --only coverage` |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| placed cells | about 50,000 | 69,344 before the tree, 86,789 after it and repair | run 08, run 10 |
+| placed cells | about 50,000 | 69,344 before the tree, 86,789 after it and repair (fill and taps aside) | run 08, run 10 |
 
 ## Layout of the repository
 
@@ -88,14 +91,24 @@ if results should survive a new checkout.
 
 ## Open items
 
-- Core clock insertion: the designed tree balances its 238 branches within
-  25 ps, but at about 400 ps at SS against 350 (run 09). The stages cost
-  about 290 ps at the nearest registers and 250 um of wire to the far
-  corner about 100 ps more. In shift mode `scan_clk` reaches the five clock
-  muxes unbuffered.
-- Detailed routing left 5 violations at iteration 20 (run 10) and was not
-  finished; fill, GDS, DRC, LVS, IR drop, power and the whole sign-off run
-  have not been made. `make views` has not been run, since it needs the GDS.
+- Core clock insertion and skew: the designed tree balances its branches,
+  but insertion is 486.7 ps at SS against 350 and skew 142.5 ps on the
+  extracted wires (run 11). In shift mode `scan_clk` reaches the five clock
+  muxes through one repair repeater, which adds about 100 ps at SS; a
+  buffered `scan_clk` tried on the global routes gained nothing on the
+  flow's estimate.
+- Timing: setup -9.3 ps and hold -23.9 ps (func), shift hold -120.6 ps from
+  `scan_in[7]`. `repair_timing` crashed on the extracted database, and hold
+  delay cells there made the detailed router route every net again, so the
+  ECO mends setup by Vt swaps only (run 11).
+- Layout: five router violations where stacked macros abut; one tie cell
+  drives 354 pins (18.4 ns edge); 313 ports have no buffer; IR drop over
+  3% at the free-list SRAM; clock-pin slew at TT over 60 ps at 184 pins;
+  lane port registers up to 84 ps from the mean arrival. `routing` and
+  `clocks` in `signoff/pending` give the counts.
+- `rtl`: 5,352 of 18,318 registers of the final netlist have no proved
+  partner in the RTL or differ (equiv against the synthesized netlist and
+  gatesim on both netlists pass); synthesis does not keep register names.
 - The placed count is above the planned 50,000 cells at every accepted depth
   (see `doc/plan.rst`, Lane FIFO depth).
 - The sustained rate with 1,500-byte packets on every lane is 40 Gb/s at
