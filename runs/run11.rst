@@ -10,7 +10,9 @@ this run unless it names another. Timing is at SS unless it says FF.
 Detailed route
 --------------
 
-The router followed run 10 exactly (same database, same 10 threads):
+The global routes are run 10's (no overflow, M7 at 7.5% of its free
+tracks; its record gives the congestion table per layer). The router
+followed run 10 exactly (same database, same 10 threads):
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +182,11 @@ Own checks
 * four-state simulation: no control output unknown after reset, 10 passed;
 * scan-hold proof: 8 passed;
 * SLVT share 12.7% (limit 28%), starting utilization 52.0%;
-* clock figures (100 passed, 16 failed):
+* clock figures (100 passed, 16 failed): besides the figures below, the
+  check fails in each corner and mode on 36 pins that it takes for clock-tree
+  drivers, SRAM read outputs such as ``u_free/rdata_out[9]`` that carry no
+  parasitics; that is a weakness of the check's trace through the macros,
+  not mended in this run:
 
 .. list-table::
    :header-rows: 1
