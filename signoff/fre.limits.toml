@@ -73,3 +73,9 @@ max = 200
 [[goal]]
 figure = "bench_reassembly_latency_cycles"
 max = 11
+
+# OUTLINE
+# Fixed at RTL freeze: 295.92 x 198.72 um, the 52% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 58806
