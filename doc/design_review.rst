@@ -5,8 +5,9 @@ Rows R1 to R13 are the faults found in the plan before design work, each
 with the concrete case that fails, and rows C1 to C6 come from a second pass
 over the fixed plan. Every case held against the plan as it then stood, and
 the fixes below are in ``doc/plan.rst``, ``doc/interface.rst`` or the RTL.
-Rows D1 to D9 are faults found later by the testbench and the flow. Runs
-named ``test=NAME`` are runs of the testbench.
+Row R14 was found later against a figure of the plan that no kept bench had
+measured. Rows D1 to D9 are faults found later by the testbench and the
+flow. Runs named ``test=NAME`` are runs of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ named ``test=NAME`` are runs of the testbench.
      - serious
      - A lane is also eligible when it has reached its pause level.
      - ``test=lanes``, a 1,500-byte packet on one lane alone and on all four,
-       at the built depth. Depths 6 and 12 rest on the plan's derivation.
+       at the built depth of 6. Depths 8 to 12 rest on the plan's derivation.
    * - R2
      - Back-to-back 40-byte packets. The words already in the block and those
        sent after pause closed four beats with three entries free, so an end
@@ -49,7 +50,10 @@ named ``test=NAME`` are runs of the testbench.
        about 50 beats a lane. The plan states the bound, the throughput
        targets stand in bursts, and the conflict is left open with the chip
        team.
-     - ``test=workload``, long-packet rate on all four lanes
+     - ``test=workload``, long-packet rate on all four lanes: 40 Gb/s with
+       clusters that stop at the first edge of pause
+       (``long_packet_gbps``), 53 Gb/s with clusters that send their whole
+       stop distance (``long_packet_gbps_stop_distance``)
    * - R4
      - A 1,500-byte fragment read its set at its header. The scanner then
        evicted a timed-out context of the same set, and the fragment's commit
@@ -144,6 +148,26 @@ named ``test=NAME`` are runs of the testbench.
      - minor
      - A table gives each column's west edge, pin edge and orientation.
      - the floorplan check in CI (macro columns, orientations, pin sides)
+   * - R14
+     - The plan said that at depth 6 a lane that the merge serves is stopped
+       for moments and runs at about 95% of its rate, from a bench of the
+       lane path that the repository does not keep. Lane 1 alone with
+       back-to-back 1,500-byte packets, its cluster stopping at the first
+       edge of pause, sends on 75.5% of its edges (38.4 of 50.9 Gb/s), with
+       pause high on 24.4% of them. With a cluster that sends its four words
+       after pause it sends on 98.4% (50.0 Gb/s).
+     - serious
+     - None at the frozen depth. A beat stays counted on the write side for
+       longer than the 5 ns between beats, so pause rises while the lane is
+       served, and the loss depends on what the cluster does after pause.
+       By the plan's derivation depth 8 keeps a served lane at its full
+       rate, 50.8 Gb/s with 1,500-byte packets, but each packet longer than
+       the FIFO still waits for the pause level before the merge takes it,
+       which leaves about 96% and 98% of the lane rate with the two
+       clusters (derived, not run). The plan and the integration notes give
+       the measured figures as a known limit.
+     - ``test=workload``, ``lone_lane_percent`` and
+       ``lone_lane_percent_stop_distance``, at the built depth of 6 only
    * - C1
      - A fragment's context word is built at its header and written at its
        commit, about 235 cycles later for 1,500 bytes at the lane rate. An

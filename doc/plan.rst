@@ -339,16 +339,34 @@ accepted range work.
   eligible, so a stopped lane is always served. A beat stays counted on the
   write side for about 6 to 8 ns, through the write pointer's synchronizer,
   the pop and the read pointer's synchronizer and register, which is up to two
-  beats at the lane rate. A lane that the merge is serving can therefore touch
-  its pause level and be stopped for a moment, so at depth 6 a served lane can run
-  below its full rate. No beat is lost. A bench of the lane path alone, run
-  during design and not kept in the repository, measured about 95% of the
-  lane rate for one lane at depth 6.
+  beats at the lane rate. A lane that the merge is serving therefore touches
+  its pause level often and is stopped for a moment each time, so at
+  depth 6 a served lane runs below its full rate. No beat is lost. How much
+  it loses depends on the cluster. The workload run of the testbench sends
+  1,500-byte packets on lane 1 alone. A cluster that stops at the first edge
+  of pause sends on 75.5% of the lane's edges, 38.4 Gb/s of the 50.9 Gb/s
+  that lane 1's 1.248 ns clock allows, with pause high on 24.4% of them. A
+  cluster that sends its four words after pause keeps sending through most
+  of those moments and sends on 98.4% (50.0 Gb/s). These figures replace an
+  earlier estimate of about 95% from a bench of the lane path that was not
+  kept.
 * At depth 12 pause rises with eight beats held and four entries free. A
   served lane never comes near its level, and a stopped lane holds up to
   twelve beats for the merge.
 * From depth 8 up a served lane streams at its full rate, because four beats
   are more than the two that can be in flight through the synchronizers.
+  In mid-packet a lone lane then keeps its full rate whatever its cluster
+  does after pause, and 1,500-byte packets (189 words each) carry
+  12,000 bits every 236.25 ns, 50.8 Gb/s at 1.25 ns. At the start of each
+  packet longer than the FIFO the lane is not yet served, because the merge
+  takes such a packet only once the lane has reached its pause level (R1).
+  Pause rises with the fourth beat and falls only after the merge has seen
+  the level through the write pointer's synchronizer (about 2 to 3 ns) and
+  the first pop has come back (about 6 to 8 ns). A cluster that stops at
+  once loses about 7 of every 189 words this way, and one that sends its
+  four words about 3, so a lone lane of 1,500-byte packets runs at about 96%
+  and 98% of its rate. The bench does not run depth 8, so these figures are
+  derived only.
 
 Sustained rate of long packets
 ------------------------------
@@ -401,9 +419,12 @@ best, against the 200 Gb/s that is its quarter of the chip. A unit bench of
 the lane path, before the FIFO head register and the merge skid were added,
 measured 52, 55 and 61 Gb/s at depths 6, 8 and 12 with four lanes of
 1,500-byte packets. The workload run of the top-level testbench on the built
-design at depth 6 measures 40 to 41 Gb/s (55 Gb/s when it was built at
-depth 8). Depth 6 can be
-lower still, since a served lane may be stopped for a moment. No depth from 6 to 12
+design at depth 6 measures 40 Gb/s with clusters that stop at the first edge
+of pause (55 Gb/s when it was built at depth 8) and 53 Gb/s with clusters
+that send their whole stop distance, which is the case of the table. A
+cluster that stops at once leaves fewer than ``LANE_FIFO_DEPTH - 2`` beats in
+a stopped lane, and at depth 6 it is also stopped while its lane is served
+(see Pause). No depth from 6 to 12
 and no merge at packet boundaries removes this, because hiding a lane's rate
 needs whole-packet buffering of about 50 beats a lane. The conflict is left
 open with the chip team. The throughput targets, which are in bursts, hold at
@@ -490,7 +511,11 @@ packet on lane 0 while every lane fills up to its pause level, then raises it.
 * The latency figure is ``LATENCY_MAX`` after ten single datagrams of
   different shapes, each sent into an idle block.
 * The long-packet rate is taken over the last 3 us of 4 us of 1,500-byte
-  packets on every lane with ``eg_ready`` high.
+  packets on every lane with ``eg_ready`` high, and again over 2 us with
+  clusters that send their whole stop distance.
+* The lone-lane rate is the share of lane 1's edges that carry a word while
+  it alone sends 1,500-byte packets, with each of the two cluster
+  behaviours. It has no target, and it shows the pause moments at depth 6.
 
 ``tb/README.rst`` gives the exact definitions, and ``doc/interface.rst``
 defines the latency. The plan's cycle budget for it is under Budgets below.
@@ -942,7 +967,9 @@ Lane FIFO depth
 It is set once, after the first synthesis, to the even depth whose estimated
 placed count is nearest 50,000, and it is the value in ``rtl/fre.sv``, which
 nothing overrides. The throughput targets hold at every accepted depth, and
-``PAUSE_LEVEL`` stays 4. Depth 8 or more keeps a served lane at its full rate.
+``PAUSE_LEVEL`` stays 4. Depth 8 or more keeps a served lane at its full rate
+in mid-packet, while at depth 6 a lone lane runs at 75.5% to 98.4% of it,
+depending on its cluster (R14 in ``doc/design_review.rst``).
 
 .. |synthesized_cells| replace:: 88,774 (run 01); 80,197 (run 02)
 .. |placed_estimate| replace:: 99,500 to 104,000; run 01 placed 92,353 before the tree and hold repair
@@ -1018,8 +1045,9 @@ egress sink can hold ``eg_ready`` low.
      - covers
    * - ``workload``
      - sustained mixed traffic with stalls and faults, then the three target
-       figures on backlogs, a backlog of 92-byte fragments (R11) and the
-       long-packet rate (R3), and gives the activity for power
+       figures on backlogs, a backlog of 92-byte fragments (R11), the
+       long-packet rate (R3) and the lone-lane rate (R14), and gives the
+       activity for power
    * - ``random``
      - random mixes of packets, fragments, faults, stalls and stop distances
        against the model
@@ -1068,7 +1096,7 @@ assertions in the RTL, which fail any run in which they fire.
   quiet and that every datagram leaves intact, so a chunk freed twice or both
   free and in a chain shows at the ports (R4, C1, C3).
 
-The bench is built at the RTL's own depth. Depths 6 and 12 rest on the
+The bench is built at the RTL's own depth of 6. Depths 8 to 12 rest on the
 derivations above.
 
 Beside the bench, short scripts of the project check what sign-off does not

@@ -901,34 +901,87 @@ package fre_bench_pkg;
       if (value > 11) fail($sformatf("reassembly latency %0d cycles, above 11", value));
     endtask
 
-    // Long unfragmented packets on every lane, which the merge takes whole.
-    task automatic measure_long_packets(real duration_ns);
+    // Back-to-back 1,500-byte unfragmented packets on the given lanes, which the
+    // merge takes whole, with eg_ready high. Rates are taken after the first
+    // microsecond. A lane at its full rate sends a valid word on every edge of
+    // its clock, so percent is the share of the lanes' edges that carried one.
+    task automatic long_packets(bit [3:0] lanes, int policy, real duration_ns, output real rate,
+                                output real percent, output real paused);
       real    stop_at;
       real    start;
       longint bytes_start;
-      real    rate;
+      longint words_start[4];
+      longint edges_start[4];
+      longint pause_start[4];
+      longint words;
+      longint edges;
+      longint pause_edges;
       ready_mode = 0;
       settle();
+      for (int l = 0; l < 4; l++) stop_policy[l] = policy;
       stop_at = $realtime + duration_ns;
       fork
         for (int l = 0; l < 4; l++) begin
-          fork
-            automatic int lane = l;
-            while ($realtime < stop_at) begin
-              if (lane_queue[lane].size() < 2) send(generator.unfragmented(lane, 16'(16'h0500 + lane), 1500));
-              cycles(20);
-            end
-          join_none
+          if (lanes[l]) begin
+            fork
+              automatic int lane = l;
+              while ($realtime < stop_at) begin
+                if (lane_queue[lane].size() < 2) send(generator.unfragmented(lane, 16'(16'h0500 + lane), 1500));
+                cycles(20);
+              end
+            join_none
+          end
         end
       join
       #(1000.0);
       start = $realtime;
       bytes_start = egress_bytes;
+      for (int l = 0; l < 4; l++) begin
+        words_start[l] = lane_words_sent[l];
+        edges_start[l] = lane_edges[l];
+        pause_start[l] = lane_pause_edges[l];
+      end
       #(stop_at - $realtime);
       rate = real'(egress_bytes - bytes_start) * 8.0 / ($realtime - start);
-      $display("[%0t] long-packet rate %0d Gb/s with 1500-byte packets on all four lanes",
-               $realtime, int'(rate));
+      words = 0;
+      edges = 0;
+      pause_edges = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (lanes[l]) begin
+          words += lane_words_sent[l] - words_start[l];
+          edges += lane_edges[l] - edges_start[l];
+          pause_edges += lane_pause_edges[l] - pause_start[l];
+        end
+      end
+      percent = 100.0 * real'(words) / real'(edges);
+      paused = 100.0 * real'(pause_edges) / real'(edges);
       settle();
+    endtask
+
+    // Long packets on all four lanes and on lane 1 alone. The clusters first
+    // stop at the first edge of pause unless at most four words of the packet
+    // are left, and then send their whole stop distance. Lane 1 drifts against
+    // the core clock, so its interval passes through every phase.
+    task automatic measure_long_packets();
+      real rate;
+      real percent;
+      real paused;
+      long_packets(4'hf, 3, 4000.0, rate, percent, paused);
+      $display("[%0t] long-packet rate %0d Gb/s with 1500-byte packets on all four lanes, words on %0.1f%% of their edges",
+               $realtime, int'(rate), percent);
+      $display("FIGURE long_packet_gbps %0d", int'(rate));
+      long_packets(4'hf, 1, 3000.0, rate, percent, paused);
+      $display("[%0t] long-packet rate %0d Gb/s on all four lanes, words on %0.1f%% of their edges, clusters sending four words after pause",
+               $realtime, int'(rate), percent);
+      $display("FIGURE long_packet_gbps_stop_distance %0d", int'(rate));
+      long_packets(4'h2, 3, 3000.0, rate, percent, paused);
+      $display("[%0t] lone-lane rate %0.1f Gb/s on lane 1, words on %0.1f%% of its edges, pause high on %0.1f%%",
+               $realtime, rate, percent, paused);
+      $display("FIGURE lone_lane_percent %0.1f", percent);
+      long_packets(4'h2, 1, 3000.0, rate, percent, paused);
+      $display("[%0t] lone-lane rate %0.1f Gb/s on lane 1, words on %0.1f%% of its edges, pause high on %0.1f%%, cluster sending four words after pause",
+               $realtime, rate, percent, paused);
+      $display("FIGURE lone_lane_percent_stop_distance %0.1f", percent);
     endtask
 
     // Backlog of 92-byte fragments, three beats and two chunks each.
@@ -995,7 +1048,7 @@ package fre_bench_pkg;
       backlog_92();
       measure_fragments();
       measure_latency();
-      measure_long_packets(4000.0);
+      measure_long_packets();
       ready_mode = 0;
       settle();
       clear_contexts();

@@ -18,7 +18,6 @@ module fre_cluster #(
   bit        paused = 0;
   int        gap = 0;
   int        slow_count = 0;
-  longint    edges = 0;
 
   // CLOCK
   // Each lane starts at its own phase, so the lane clocks drift against the
@@ -33,7 +32,10 @@ module fre_cluster #(
     end
   end
 
-  always @(posedge clk) edges <= edges + 1;
+  always @(posedge clk) begin
+    lane_edges[LANE] = lane_edges[LANE] + 1;
+    if (pause === 1'b1) lane_pause_edges[LANE] = lane_pause_edges[LANE] + 1;
+  end
 
   // WORDS
   // Data changes on the falling edge, centred between the rising edges that

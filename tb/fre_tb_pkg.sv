@@ -25,6 +25,8 @@ package fre_tb_pkg;
   bit        lane_busy[4] = '{0, 0, 0, 0};
   bit        lane_seen_pause[4] = '{0, 0, 0, 0};
   longint    lane_words_sent[4] = '{0, 0, 0, 0};
+  longint    lane_edges[4] = '{0, 0, 0, 0};        // rising edges of each lane clock
+  longint    lane_pause_edges[4] = '{0, 0, 0, 0};  // of them, edges with pause high
   bit        lane_stop_at_boundary[4] = '{0, 0, 0, 0};
   int        slow_after_words[4] = '{0, 0, 0, 0};  // idle words between words after this many
   int        slow_gap[4] = '{0, 0, 0, 0};
