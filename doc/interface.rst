@@ -129,6 +129,134 @@ Ports
      - ``scan_clk``
      - scan chains 0 to 15
 
+Pin order
+---------
+
+The pins are placed on the west, east and south edges of the die, and the
+north edge has none. The lanes enter on the west edge, lane 0 at the south,
+with each lane's pins centred on its forwarded clock so that the wires to
+its capture flops stay short and matched. The egress stream leaves on the
+east edge towards the rules engine. ``core_clk`` is placed in the middle of
+the south edge, with ``rst_n`` and the register port to its west and the
+test pins to its east.
+
+The tables give the pins of each edge in their order along it, from south
+to north on the west and east edges and from west to east on the south
+edge. A row places its pins one pitch apart from the position of its first
+pin. A range such as ``rx_data0[0:35]`` places its bits in the order
+written, and a row marked bit by bit alternates its ranges
+(``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on). Positions are
+in um from the die's south-west corner to the south side of a west or east
+pin and to the west side of a south pin. Every pin is 0.024 um wide and
+reaches 0.2 um into the die.
+
+The positions follow from the die of 295.92 x 198.72 um and its core,
+inset by 2.16 um on every side.
+
+* Lane N's clock is placed at (N + 0.5) / 4 of the core height above the
+  core's south edge, on the 0.048 um grid, with 36 data bits at 0.624 um on
+  either side. The pause pin leaves one slot free above bit 71.
+* The egress pitch of 0.672 um is the widest multiple of 0.048 um at which
+  the 283 egress pins fit in the core height less 2 um, and the group is
+  centred on the core.
+* ``core_clk`` is placed on the 0.048 um grid nearest the middle of the
+  edge. ``rst_n`` lies 4 pitches of 1.44 um west of it, and the register
+  port ends and the test pins begin 8 pitches from it.
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - pitch (um)
+     - first pin (um)
+   * - ``rx_data0[0:35]``, ``rx_fclk0``, ``rx_data0[36:71]``
+     - M4
+     - 0.624
+     - 3.984
+   * - ``rx_pause0``
+     - M4
+     - 0.624
+     - 50.160
+   * - ``rx_data1[0:35]``, ``rx_fclk1``, ``rx_data1[36:71]``
+     - M4
+     - 0.624
+     - 52.608
+   * - ``rx_pause1``
+     - M4
+     - 0.624
+     - 98.784
+   * - ``rx_data2[0:35]``, ``rx_fclk2``, ``rx_data2[36:71]``
+     - M4
+     - 0.624
+     - 101.184
+   * - ``rx_pause2``
+     - M4
+     - 0.624
+     - 147.360
+   * - ``rx_data3[0:35]``, ``rx_fclk3``, ``rx_data3[36:71]``
+     - M4
+     - 0.624
+     - 149.808
+   * - ``rx_pause3``
+     - M4
+     - 0.624
+     - 195.984
+
+.. list-table:: East edge
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - pitch (um)
+     - first pin (um)
+   * - ``eg_ready``, ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_error``,
+       ``eg_reassembled``
+     - M4
+     - 0.672
+     - 4.608
+   * - ``eg_empty[0:4]``
+     - M4
+     - 0.672
+     - 8.640
+   * - ``eg_sa[0:15]``
+     - M4
+     - 0.672
+     - 12.000
+   * - ``eg_data[0:255]``
+     - M4
+     - 0.672
+     - 22.752
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - pitch (um)
+     - first pin (um)
+   * - ``reg_req``, ``reg_wr``, ``reg_addr[0:5]``, ``reg_wdata[0:31]``,
+       ``reg_ack``, ``reg_rdata[0:31]``
+     - M5
+     - 1.44
+     - 32.784
+   * - ``rst_n``
+     - M5
+     - 1.44
+     - 142.224
+   * - ``core_clk``
+     - M5
+     - 1.44
+     - 147.984
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - M5
+     - 1.44
+     - 159.504
+   * - ``scan_in[0:15]`` and ``scan_out[0:15]``, bit by bit
+     - M5
+     - 1.44
+     - 163.824
+
 Lane word
 ---------
 
@@ -372,9 +500,8 @@ writes, and bits outside a field read as zero.
    * - 0x08
      - ``FREE_CHUNKS``
      - RO
-     - 0
-     - 9:0 chunks free and not reserved by a fragment in progress, 512
-       after initialisation
+     - 512
+     - 9:0 chunks free and not reserved by a fragment in progress
    * - 0x09
      - ``ACTIVE_CONTEXTS``
      - RO
@@ -452,12 +579,11 @@ writes, and bits outside a field read as zero.
      - contexts evicted to make room in their set
 
 Counters are 32 bits wide and wrap. RC means read-only, with a write of
-any value clearing the counter. An event in the same cycle as the clearing
-write is lost, and so is a latency in the same cycle as a write to
-``LATENCY_MAX``. Packets lost inside a lane FIFO at a lane reset are not
-counted in ``LANE_PACKETS``. The lane counters count a packet when the
-merge takes its last beat from the lane FIFO, at most two beats before the
-core takes that beat.
+any value clearing the counter. Concurrent requests, below, gives what
+happens when a write meets an event. Packets lost inside a lane FIFO at a
+lane reset are not counted in ``LANE_PACKETS``. The lane counters count a
+packet when the merge takes its last beat from the lane FIFO, at most two
+beats before the core takes that beat.
 
 The latency is the number of core cycles from the transfer of the last
 beat of the fragment that completes a datagram out of the lane merge to
@@ -487,3 +613,178 @@ receiver waits for a word with start of packet set.
 
 While ``scan_mode`` is high every domain runs on ``scan_clk`` and its reset
 synchronizer is held released.
+
+Concurrent requests
+-------------------
+
+The tables give the outcome wherever two requests can meet on one address or
+resource, or say that the order is free. Where the meeting is inside the
+block, the outcome is what the ports can see of it. The last column names
+the testbench run that sets up the meeting. "Not tested" means that no run
+sets it up on purpose, although random traffic may reach it.
+
+.. list-table:: Register port
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+     - testbench
+   * - a clearing write to a counter and an event of that counter in the
+       same cycle
+     - the counter is cleared and the event is lost
+     - not tested in one cycle; ``test=registers`` clears each counter
+       alone
+   * - a read of a counter and an event of that counter in the same cycle
+     - the read returns the count before the event, and the event is
+       counted. No read clears a counter.
+     - not tested in one cycle
+   * - two events of one counter in one cycle
+     - cannot occur. The merge ends at most one lane packet a cycle, the
+       egress ends at most one packet a cycle, fragment verdicts are counted
+       in odd cycles, a fragment without payload in an even cycle, and
+       evictions one at a time.
+     - every run compares each counter with the model
+   * - a write to ``LATENCY_MAX`` and a latency in the same cycle
+     - ``LATENCY_MAX`` is cleared without that latency, and
+       ``LATENCY_LAST`` takes it
+     - not tested in one cycle
+   * - a write to ``AGE_TICK`` while contexts are open
+     - the new length applies from the next cycle. If the current tick has
+       already run past it, the tick ends in the next cycle. Ages already
+       counted are kept.
+     - ``test=evict`` and others shorten the tick to clear contexts, in a
+       quiet block
+   * - a write to ``TIMEOUT`` while contexts are open
+     - every context judged by the scan after the write is held to the new
+       value. An eviction that the scan has already chosen goes ahead, also
+       after a write of 0.
+     - ``test=evict``, ``TIMEOUT`` written while a long fragment is in
+       flight
+   * - a write to ``MIN_AGE``, ``LOW_WATER`` or ``HIGH_WATER`` while
+       fragments arrive
+     - ``MIN_AGE`` applies to every fragment that reaches the hole merge
+       after the write, the water marks at the end of the next scan pass
+     - ``test=evict``, the water marks written with contexts open and no
+       traffic, then the oldest context evicted
+   * - a write to ``MAX_CHUNKS`` while a datagram is open
+     - the write drops nothing. A later fragment that would take its
+       datagram over the new limit drops the datagram. For a fragment whose
+       header has already been read either limit may apply.
+     - not tested; ``test=chunks`` writes the limit before the datagram
+   * - a read of ``FREE_CHUNKS`` or ``ACTIVE_CONTEXTS`` in traffic
+     - the value in the cycle of the access, with the chunks of fragments
+       in progress already taken
+     - ``test=random``, ``FREE_CHUNKS`` checked against a range only
+   * - a chip reset during an access
+     - ``reg_ack`` stays low while the core is in reset. A write may or may
+       not have been made, and the reset clears it anyway. A request that
+       is still high when the reset ends is served again.
+     - ``test=reset_chip``, resets swept across the handshake
+
+.. list-table:: Lanes and resets
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+     - testbench
+   * - packet ends on several lanes at once
+     - the merge takes one whole packet at a time. The order between lanes
+       is free. The merge takes them round robin, starting after the lane
+       that it served last (lane 0 first after a reset), so a lane waits
+       for at most three packets.
+     - ``test=workload`` backlogs and ``test=lanes``. The order between
+       lanes is not checked, and each lane's own order is.
+   * - a lane reset and a packet that the merge is taking from that lane
+     - the packet ends with the error beat of Resets and is counted in that
+       lane's ``LANE_PACKETS`` and ``LANE_ERRORS``. A fragment cut this way
+       is discarded and counted in ``FRAGMENTS_BAD``, and its datagram stays
+       as it was. A cut that leaves less than the header fails the header
+       checks, and the packet leaves unfragmented with ``eg_error``.
+     - ``test=reset_lane``, a long packet and a fragment cut by their
+       lane's reset
+   * - a lane reset while the merge serves another lane
+     - the beats in the reset lane's FIFO are lost, are not counted and
+       leave nothing. The packet in progress on the other lane goes on.
+     - ``test=reset_lane``, each lane alone in mid-traffic
+   * - a write to ``CTRL`` that sets a bit that is already set
+     - that lane stays in reset, and no new reset starts. Each bit acts on
+       its own lane only.
+     - not tested; ``test=reset_lane`` sets all lanes together
+   * - a chip reset while lane resets are set
+     - the chip reset clears ``CTRL``, so every lane leaves reset with the
+       core once ``rst_n`` has been released
+     - ``test=reset_chip`` and ``test=reset_lane``
+   * - a chip reset while a beat waits for ``eg_ready``
+     - the beat is withdrawn and ``eg_valid`` falls, the one exception to
+       the egress rule
+     - ``test=reset_chip``, completed datagrams behind a stalled egress
+
+.. list-table:: Context table, eviction and egress
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+     - testbench
+   * - two fragments of one datagram back to back, the second read before
+       the first is written
+     - the second sees the first's update, and both are taken
+     - ``test=pipeline``, two-fragment datagrams in both orders
+   * - fragments of two datagrams of one set back to back
+     - each update keeps the other's, and nothing is lost
+     - ``test=pipeline``, two datagrams of one set
+   * - a new datagram in a set whose two ways are busy
+     - the rule of Fragments. On equal ages way 0 is evicted.
+     - ``test=evict``, a full set and the oldest context in way 1; equal
+       ages not tested
+   * - an eviction of a context in the set of a fragment in flight, its
+       own datagram included
+     - the eviction waits for the fragment's commit and then goes ahead
+       only if the victim is still valid with the same age. When the victim
+       is the fragment's own datagram, a fragment that completes it sends
+       it and nothing is evicted, and one accepted without completing it is
+       counted before the datagram is evicted. A fragment of an evicted
+       datagram whose header arrives after the eviction starts a new
+       context.
+     - ``test=evict``, a timeout in the set of a fragment in flight and in
+       its own datagram; the completing case not tested
+   * - a fragment for a context that is older than ``TIMEOUT`` and not yet
+       evicted
+     - the context is still valid, and the fragment joins it and can
+       complete it. The scan evicts the context when it reaches it, within
+       one pass of at most about 16,500 cycles.
+     - not tested; the directed tests keep a tick and a scan pass from the
+       deadline
+   * - the timeout scan and fragment headers on the context table
+     - headers go first. After 128 refused scan slots in a row headers wait
+       for the scan, so evictions are served within a bounded time.
+     - ``test=chunks``, 28-byte fragments at 0.64 a cycle while two
+       datagrams hold every chunk
+   * - two contexts that are equally old under pressure
+     - ages count in whole ticks, and which of them is evicted is free
+     - not tested
+   * - a pressure victim that completes, is dropped or is replaced before
+       its eviction
+     - that eviction is given up, and the next pass chooses again
+     - not tested
+   * - the writer and the emitter on one chunk pair, or on the link file,
+       in one cycle
+     - not visible at the ports. Every datagram leaves intact, and the rates
+       of ``doc/plan.rst`` (Throughput and latency) hold.
+     - ``test=pipeline``, short last chunks written while a datagram
+       leaves, and the figures of ``test=workload``
+   * - a chunk returned and chunks taken in one cycle
+     - not visible at the ports except in ``FREE_CHUNKS``, which counts a
+       return two cycles after it and takes a fragment's chunks two cycles
+       after its header is read. A returned chunk is taken again after every
+       chunk ahead of it in the free list.
+     - every run checks ``FREE_CHUNKS`` at 512 once the block is quiet
+   * - a context opened and another closed in one cycle
+     - ``ACTIVE_CONTEXTS`` is unchanged
+     - every run checks ``ACTIVE_CONTEXTS`` against the model once the
+       block is quiet
+   * - an unfragmented packet and a reassembled datagram ready at a packet
+       boundary
+     - the kind that was not sent last goes first (a reassembled datagram
+       after a reset), so each waits for at most one packet of the other
+       kind. The order between the two kinds is free.
+     - ``test=pipeline``, datagrams among long packets at 15% egress rate

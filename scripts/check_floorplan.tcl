@@ -50,6 +50,163 @@ set die_height [expr {$die_y1 - $die_y0}]
 set core_box [$block getCoreArea]
 set core_area [expr {[um [$core_box dx]] * [um [$core_box dy]]}]
 
+# PIN ORDER
+# The pins of the database, and of the abstract when FLOORPLAN_LEF names one,
+# must lie on the edges and in the order of the pin order tables.
+set parser [file join [file dirname [info script]] pin_table.tcl]
+set pin_doc [file join [file dirname [info script]] .. doc interface.rst]
+set planned_pins [dict create]
+set planned_order [dict create west {} east {} south {} north {}]
+if {[catch {exec tclsh $parser $pin_doc 2>@1} table]} {
+    result 0 pins/table "the pin order can't be read: $table"
+} else {
+    foreach line [split $table \n] {
+        lassign $line edge place name layer position
+        dict set planned_pins $name [list $edge $layer]
+        dict lappend planned_order $edge $name
+    }
+    result [expr {[dict size $planned_pins] > 0}] pins/table "[dict size $planned_pins] pins in the pin order tables"
+}
+
+proc pin_edge {box} {
+    lassign $box x0 y0 x1 y1
+    if {$x0 <= $::die_x0 + 0.01} { return west }
+    if {$x1 >= $::die_x1 - 0.01} { return east }
+    if {$y0 <= $::die_y0 + 0.01} { return south }
+    if {$y1 >= $::die_y1 - 0.01} { return north }
+    return inside
+}
+
+proc first_few {names} {
+    return [join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? " ..." : ""}]
+}
+
+# Shapes is a dictionary of pin name to {x0 y0 x1 y1 layer}, in um.
+proc check_order {label shapes} {
+    set absent {}
+    set unlisted {}
+    set off_edge {}
+    set off_layer {}
+    dict for {name planned} $::planned_pins {
+        if {![dict exists $shapes $name]} { lappend absent $name }
+    }
+    set found [dict create west {} east {} south {} north {}]
+    dict for {name box} $shapes {
+        if {![dict exists $::planned_pins $name]} {
+            lappend unlisted $name
+            continue
+        }
+        lassign [dict get $::planned_pins $name] edge layer
+        set side [pin_edge $box]
+        if {$side ne $edge} {
+            lappend off_edge "$name on $side ($edge planned)"
+            continue
+        }
+        if {[lindex $box 4] ne $layer} {
+            lappend off_layer "$name on [lindex $box 4] ($layer planned)"
+        }
+        lassign $box x0 y0 x1 y1
+        set along [expr {$edge in {west east} ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
+        dict lappend found $edge [list $along $name]
+    }
+    result [expr {![llength $absent]}] $label/listed "[llength $absent] pins of the table missing [first_few $absent]"
+    result [expr {![llength $unlisted]}] $label/unlisted "[llength $unlisted] pins not in the table [first_few $unlisted]"
+    result [expr {![llength $off_edge]}] $label/edge "[llength $off_edge] pins off their edge [first_few $off_edge]"
+    result [expr {![llength $off_layer]}] $label/layer "[llength $off_layer] pins off their layer [first_few $off_layer]"
+    foreach edge {west east south} {
+        set placed [lmap entry [lsort -real -index 0 [dict get $found $edge]] { lindex $entry 1 }]
+        set planned {}
+        foreach name [dict get $::planned_order $edge] {
+            if {[dict exists $shapes $name]} { lappend planned $name }
+        }
+        set fault ""
+        for {set place 0} {$place < max([llength $placed], [llength $planned])} {incr place} {
+            if {[lindex $placed $place] ne [lindex $planned $place]} {
+                set fault "place [expr {$place + 1}] holds [lindex $placed $place] where the table has [lindex $planned $place]"
+                break
+            }
+        }
+        if {![llength $placed]} {
+            set fault "no pins"
+        }
+        result [expr {$fault eq ""}] $label/$edge [expr {$fault eq "" ? "[llength $placed] pins in the table's order" : $fault}]
+    }
+}
+
+set shapes [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {![dict exists $shapes [$bterm getName]]} {
+                dict set shapes [$bterm getName] [list {*}[corners $box] [[$box getTechLayer] getName]]
+            }
+        }
+    }
+}
+check_order pin_order $shapes
+
+# Abstract pins: the first rectangle of each signal pin, against the
+# abstract's own outline
+if {[info exists env(FLOORPLAN_LEF)] && $env(FLOORPLAN_LEF) ne ""} {
+    set lef_shapes [dict create]
+    if {[catch {open $env(FLOORPLAN_LEF)} channel]} {
+        result 0 abstract "the abstract can't be read: $channel"
+    } else {
+        set pin ""
+        set width ""
+        set height ""
+        set use SIGNAL
+        set layer ""
+        set box {}
+        foreach line [split [read $channel] \n] {
+            set line [string trim $line]
+            regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height
+            if {[regexp {^PIN\s+(\S+)$} $line -> pin]} {
+                set use SIGNAL
+                set layer ""
+                set box {}
+            }
+            if {$pin eq ""} continue
+            regexp {^USE\s+(\w+)} $line -> use
+            regexp {^LAYER\s+(\S+)\s*;} $line -> layer
+            if {$box eq "" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+                set box [list $x0 $y0 $x1 $y1 $layer]
+            }
+            if {$line eq "END $pin"} {
+                if {$use ni {POWER GROUND}} {
+                    if {$box eq ""} {
+                        result 0 abstract/$pin "the pin has no rectangle"
+                    } else {
+                        dict set lef_shapes $pin $box
+                    }
+                }
+                set pin ""
+            }
+        }
+        close $channel
+        set size [expr {$width eq "" ? {} : [list $width $height]}]
+        if {[llength $size] != 2} {
+            result 0 abstract "$env(FLOORPLAN_LEF) gives no SIZE"
+        } elseif {abs([lindex $size 0] - $die_width) > 0.001 || abs([lindex $size 1] - $die_height) > 0.001} {
+            result 0 abstract [format "abstract of %s x %s um on a die of %.3f x %.3f um" {*}$size $die_width $die_height]
+        } else {
+            result 1 abstract "[dict size $lef_shapes] signal pins in $env(FLOORPLAN_LEF)"
+            check_order abstract $lef_shapes
+        }
+    }
+} else {
+    puts "NOTE abstract: none given (FLOORPLAN_LEF), so only the database's pins are judged"
+}
+
+# A check of the hand-off views needs only the pins.
+if {[info exists env(FLOORPLAN_ONLY)] && $env(FLOORPLAN_ONLY) ne ""} {
+    if {$env(FLOORPLAN_ONLY) ne "pins"} {
+        result 0 only "FLOORPLAN_ONLY is $env(FLOORPLAN_ONLY), and only pins can be judged alone"
+    }
+    finish
+}
+
 # OUTLINE AND UTILIZATION
 # The die is sized for 52% at synthesis. Scan flops are counted as the plain
 # flops they replace, and taps and the placer's buffers are left out, so the
@@ -242,6 +399,32 @@ foreach suffix {u_link u_free} {
     lappend ends [expr {($y0 + $y1) / 2 > $channel_middle ? "north" : "south"}]
 }
 result [expr {$ends eq {south north}}] regfile_ends "u_link at the [lindex $ends 0] end, u_free at the [lindex $ends 1] end (south and north planned)"
+
+# MACRO SPACING
+# Macros must stand at least 2.16 um apart, because abutting edges leave M4
+# spacing violations at their pins. The distance is taken as the larger of the
+# x and y gaps, so it is the gap across facing edges and never passes a
+# corner that touches.
+set macro_gap 2.16
+set close_pairs 0
+set suffixes [lmap {suffix master column orient side} $plan { set suffix }]
+foreach first $suffixes {
+    lassign [box_of [macro $first]] ax0 ay0 ax1 ay1
+    foreach second [lrange $suffixes [expr {[lsearch $suffixes $first] + 1}] end] {
+        lassign [box_of [macro $second]] bx0 by0 bx1 by1
+        set x_gap [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+        set y_gap [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        set gap [expr {max($x_gap, $y_gap)}]
+        if {$gap < $macro_gap - 0.001} {
+            set facing [expr {$x_gap > $y_gap ? "side by side" : "stacked"}]
+            result 0 macros/gap/$first/$second [format "%.3f um apart, %s (%.2f at least)" $gap $facing $macro_gap]
+            incr close_pairs
+        }
+    }
+}
+if {$close_pairs == 0} {
+    result 1 macros/gap [format "every pair of the %d macros at least %.2f um apart" [llength $suffixes] $macro_gap]
+}
 
 # KEEP-OUTS
 # Rows stop 2 um short of every macro, and the strip behind the hole lists
