@@ -80,7 +80,7 @@ failed=0
 for corner in SS FF; do
     for mode in func shift; do
         log=$folder/${corner}_$mode.log
-        grep -E '^(pass|FAIL|note|SS|FF)' $log
+        grep -E '^(pass|FAIL|info|note|SS|FF)' $log
         counts=$(sed -n 's/^CLOCKS \([0-9]*\) \([0-9]*\)$/\1 \2/p' $log)
         if [ -z "$counts" ]; then
             tail -15 $log
@@ -91,11 +91,10 @@ for corner in SS FF; do
         set -- $counts
         passed=$((passed + $1))
         failed=$((failed + $2))
-        cat $folder/lanes_${corner}_$mode.rpt >> $folder/lane_timing.rpt
-        cat $folder/lanes_${corner}_$mode.txt >> $folder/lane_timing.txt
     done
 done
 echo "skew: latest minus earliest rising clock arrival at the register clock pins, insertion: the latest, both from the port in the late analysis (derated, propagated)"
-echo "lane spread: over the capture flops of a lane, largest minus smallest of (port to D, worst edge) minus (clock port to CK); per-flop figures in $folder/lane_timing.rpt, summary in $folder/lane_timing.txt"
+echo "lane spread: over the capture flops of a lane, largest minus smallest of (port to D, worst edge) minus (clock port to CK); per-flop figures in $folder/lanes_CORNER_MODE.rpt"
+echo "shift: scan_clk figures are for information, and shift setup and hold are judged by signoff"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -20,12 +20,13 @@ FINAL_ODB ?= build/flow/7_final.odb
 SYNTH_NETLIST ?= build/flow/1_synth.v
 CLOCKS_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
 SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SPEF_TT ?= $(SIGNOFF_OUT)/parasitics/TT.spef
 SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 
 .PHONY: checks check-scan check-xprop check-clocks check-vt check-scan-hold
 .PHONY: check-cases check-scan-case check-xprop-case check-clocks-case check-vt-case check-scan-hold-case
 
-checks: check-scan check-xprop check-clocks check-vt check-scan-hold
+checks: check-scan check-xprop check-clocks check-vt check-scan-hold lane-timing
 
 check-scan:
 	scripts/check_scan.sh $(FINAL_NETLIST) $(DESIGN_TOP) $(CHECKS_BUILD)/scan $(MACRO_MODELS)
@@ -38,6 +39,12 @@ check-clocks:
 
 check-vt:
 	scripts/check_vt.sh $(CHECKS_BUILD)/vt $(FINAL_ODB) $(SYNTH_NETLIST) $(DESIGN_TOP)
+
+# Per-lane capture timing on the final extracted wires, one corner a session
+LANE_TIMING_OUT ?= $(CHECKS_BUILD)/lane_timing
+.PHONY: lane-timing
+lane-timing:
+	scripts/lane_timing.sh $(LANE_TIMING_OUT) $(CLOCKS_ODB) $(SPEF_SS) $(SPEF_TT) $(SPEF_FF) $(SDC_FUNC) $(MACRO_LIBS)
 
 # The proof behind the shift-mode false path to the scan flops' D pins
 check-scan-hold:
@@ -69,6 +76,12 @@ check-clocks-case:
 	  openroad -no_init -exit tests/cases/clock_late_capture.tcl > $(CHECKS_BUILD)/cases/late_capture.log 2>&1 \
 	  || { cat $(CHECKS_BUILD)/cases/late_capture.log; exit 1; }
 	$(call expect_failure,CASE_SDC=$(SDC_FUNC) scripts/check_clocks.sh $(CHECKS_BUILD)/cases/clocks $(CHECKS_BUILD)/cases/late_capture.odb - - tests/cases/clock_slew_tight.sdc $(SDC_SHIFT) $(MACRO_LIBS),$(CHECKS_BUILD)/cases/clocks,^FAIL SS func lane 0 capture skew,^FAIL SS func .*clock-path slew)
+	CASE_IN=$(CLOCKS_ODB) CASE_SPEF=$(SPEF_SS) CASE_OUT=$(CHECKS_BUILD)/cases/spef_hole.spef \
+	  openroad -no_init -exit tests/cases/clock_spef_hole.tcl > $(CHECKS_BUILD)/cases/spef_hole.log 2>&1 \
+	  || { cat $(CHECKS_BUILD)/cases/spef_hole.log; exit 1; }
+	$(call expect_failure,scripts/check_clocks.sh $(CHECKS_BUILD)/cases/annotation $(CLOCKS_ODB) $(CHECKS_BUILD)/cases/spef_hole.spef - $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_LIBS),$(CHECKS_BUILD)/cases/annotation,^FAIL SS func clock-tree drivers annotated from the SPEF .1 without parasitics)
+	$(call expect_failure,scripts/lane_timing.sh $(CHECKS_BUILD)/cases/lane_timing $(CLOCKS_ODB) $(CHECKS_BUILD)/cases/spef_hole.spef $(SPEF_TT) $(SPEF_FF) $(SDC_FUNC) $(MACRO_LIBS),$(CHECKS_BUILD)/cases/lane_timing,^FAIL SS lane 0: figures for [0-9]+ of 72 capture flops.*has no parasitics,^FAIL lane timing report incomplete)
+	@rm -f $(CHECKS_BUILD)/cases/spef_hole.spef
 
 check-vt-case:
 	@mkdir -p $(CHECKS_BUILD)/cases

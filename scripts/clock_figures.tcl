@@ -84,18 +84,11 @@ sta::worst_slack_cmd max
 puts "$tag: clocks propagated, parasitics [expr {$::figures(spef) eq {} ? {estimated from placement} : "from $::figures(spef)"}]"
 
 # CLOCK NETWORK
-# Forward from a clock port through every cell that passes the clock, ignoring case analysis,
-# to the clock pins of registers and macros. The visited cell pins are the tree.
-proc is_register_clock {pin} {
-    set port [$pin liberty_port]
-    return [expr {$port ne "NULL" && [get_property $port is_register_clock]}]
-}
-proc is_register {instance} {
-    set master [$instance liberty_cell]
-    if {$master eq "NULL"} { return 0 }
-    set clock [$master find_liberty_port CLK]
-    return [expr {$clock ne "NULL" && [get_property $clock is_register_clock]}]
-}
+# Forward from a clock port through every cell that passes the clock, ignoring case analysis, to the
+# clock pins of registers and macros. The visited cell pins are the tree. The trace stops at every pin of
+# a macro, because an SRAM's write clock is no register clock in its view and would otherwise lead on to
+# the read outputs.
+source [file join [file dirname [info script]] lane_capture.tcl]
 
 proc trace_clock {port} {
     set registers {}
@@ -115,10 +108,10 @@ proc trace_clock {port} {
             dict set seen $name 1
             set instance [$pin instance]
             if {[$instance liberty_cell] eq "NULL"} continue
-            if {[is_register_clock $pin]} {
-                lappend registers $pin
-            } elseif {[get_property $instance is_macro]} {
+            if {[is_macro $instance]} {
                 lappend macros $pin
+            } elseif {[is_register_clock $pin]} {
+                lappend registers $pin
             } elseif {[is_register $instance]} {
                 continue
             } else {
@@ -138,30 +131,6 @@ proc trace_clock {port} {
         $iterator finish
     }
     return [list $registers $macros $tree]
-}
-
-# Rising-edge latency at a pin from the late analysis, with the source it comes from.
-proc latency {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    if {$path eq "NULL"} { return {} }
-    set start [$path start_path]
-    return [list [sta::time_sta_ui [expr {[$path arrival] - [$start arrival]}]] [get_full_name [$start pin]]]
-}
-
-# Worst late data delay from a port to a pin, rising or falling.
-proc data_delay {pin port} {
-    set vertex [lindex [$pin vertices] 0]
-    set worst {}
-    foreach edge {rise fall} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
-        if {$path eq "NULL"} continue
-        set start [$path start_path]
-        if {[get_full_name [$start pin]] ne $port} continue
-        set delay [sta::time_sta_ui [expr {[$path arrival] - [$start arrival]}]]
-        if {$worst eq "" || $delay > $worst} { set worst $delay }
-    }
-    return $worst
 }
 
 # DOMAINS
@@ -195,7 +164,7 @@ foreach domain $domains {
     set macro_delays {}
     foreach pin $macros {
         set found [latency $pin]
-        if {$found ne ""} { lappend macro_delays [lindex $found 0] }
+        if {$found ne "" && [lindex $found 1] eq $expected} { lappend macro_delays [lindex $found 0] }
     }
     foreach pin $tree {
         set instance [$pin instance]
@@ -204,23 +173,47 @@ foreach domain $domains {
     set ::clock_sinks($domain) [dict keys $delays]
     set ::clock_tree($domain) [concat $registers $macros $tree]
     set ::clock_delays($domain) $delays
+    set ::clock_macro_delays($domain) $macro_delays
 
     judge [expr {[llength $registers] > 0}] "$tag $domain: [llength $registers] register clock pins reached from the port"
     judge [expr {$unclocked == 0 && $stray == 0}] "$tag $domain: every register clocked from $expected ($unclocked without a clock, $stray from another source)"
+    if {[llength $macros]} {
+        judge [expr {[llength $macro_delays] == [llength $macros]}] "$tag $domain: every macro clock pin clocked from $expected ([llength $macro_delays] of [llength $macros])"
+    }
     if {![dict size $delays]} continue
-    set values [dict values $delays]
+
+    # The SRAM clock pins hang on the core tree, so they count in its skew and insertion.
+    set values [concat [dict values $delays] $macro_delays]
     set earliest [tcl::mathfunc::min {*}$values]
     set latest [tcl::mathfunc::max {*}$values]
-    if {$domain eq "core_clk"} {
-        judge [expr {$latest - $earliest <= $skew_limit}] "$tag core_clk skew [ps [expr {$latest - $earliest}]] ps (limit [ps $skew_limit])"
+    set skew [expr {$latest - $earliest}]
+    set sinks "[dict size $delays] registers[expr {[llength $macro_delays] ? " and [llength $macro_delays] macro clock pins" : ""}]"
+    if {$mode eq "shift"} {
+        puts "info $tag $domain: skew [ps $skew] ps, insertion [ps $latest] ps, earliest [ps $earliest] ps over $sinks, not judged, scan shift"
+    } elseif {$domain eq "core_clk"} {
+        judge [expr {$skew <= $skew_limit}] "$tag core_clk skew [ps $skew] ps over $sinks (limit [ps $skew_limit])"
         judge [expr {$latest <= $insertion_limit}] "$tag core_clk insertion [ps $latest] ps (limit [ps $insertion_limit]), earliest [ps $earliest] ps"
     } else {
-        judge [expr {$latest <= $insertion_limit}] "$tag $domain insertion [ps $latest] ps over [dict size $delays] registers (limit [ps $insertion_limit]), earliest [ps $earliest] ps"
+        judge [expr {$latest <= $insertion_limit}] "$tag $domain insertion [ps $latest] ps over $sinks (limit [ps $insertion_limit]), earliest [ps $earliest] ps"
     }
     if {[llength $macro_delays]} {
-        puts "note $tag $domain: [llength $macro_delays] macro clock pins at [ps [tcl::mathfunc::min {*}$macro_delays]] to [ps [tcl::mathfunc::max {*}$macro_delays]] ps (not in the skew)"
+        set registers_only [dict values $delays]
+        puts "note $tag $domain: macro clock pins at [ps [tcl::mathfunc::min {*}$macro_delays]] to [ps [tcl::mathfunc::max {*}$macro_delays]] ps, registers at [ps [tcl::mathfunc::min {*}$registers_only]] to [ps [tcl::mathfunc::max {*}$registers_only]] ps"
     }
 }
+
+# SCAN SHIFT
+# The skew and insertion limits belong to the functional clocks. In shift the figures of scan_clk are
+# printed for information, and shift setup and hold are judged by signoff.
+if {$mode eq "shift"} {
+    set values [concat {*}[lmap domain $domains {concat [dict values $::clock_delays($domain)] $::clock_macro_delays($domain)}]]
+    if {[llength $values]} {
+        set earliest [tcl::mathfunc::min {*}$values]
+        set latest [tcl::mathfunc::max {*}$values]
+        puts "info $tag scan_clk: skew [ps [expr {$latest - $earliest}]] ps, insertion [ps $latest] ps, earliest [ps $earliest] ps over [llength $values] clock pins of every domain, not judged, scan shift"
+    }
+}
+
 # Every driver on the trees must carry parasitics from the SPEF, or the figures belong to another layout.
 if {$::figures(spef) ne ""} {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -239,37 +232,6 @@ if {$::figures(spef) ne ""} {
 if {$clock_buffers == 0} { puts "note $tag: the clock nets hold no buffer, so the tree is not built and these latencies are the estimated unbuffered nets" }
 
 # LANE CAPTURE
-# The capture flop of rx_dataN[k] is the register whose data pin the port reaches through buffers alone.
-proc capture_register {port} {
-    set found {}
-    set queue [list [sta::find_pin $port]]
-    while {[llength $queue]} {
-        set driver [lindex $queue end]
-        set queue [lrange $queue 0 end-1]
-        set iterator [$driver connected_pin_iterator]
-        while {[$iterator has_next]} {
-            set pin [$iterator next]
-            if {$pin eq $driver || [$pin is_hierarchical] || [$pin is_top_level_port] || ![$pin is_load]} continue
-            set instance [$pin instance]
-            if {[$instance liberty_cell] eq "NULL"} continue
-            if {[get_property $instance is_buffer]} {
-                set pins [$instance pin_iterator]
-                while {[$pins has_next]} {
-                    set output [$pins next]
-                    if {[$output is_driver]} { lappend queue $output }
-                }
-                $pins finish
-            } elseif {[is_register $instance] && ![is_register_clock $pin]} {
-                lappend found $pin
-            } else {
-                lappend ::capture_other "[get_full_name $pin] ([[$instance liberty_cell] name])"
-            }
-        }
-        $iterator finish
-    }
-    return $found
-}
-
 set report [open $::figures(folder)/lanes_${corner}_$mode.rpt w]
 set summary [open $::figures(folder)/lanes_${corner}_$mode.txt w]
 foreach lane $lanes {
@@ -314,8 +276,12 @@ foreach lane $lanes {
     set skew [expr {[tcl::mathfunc::max {*}$clocks] - [tcl::mathfunc::min {*}$clocks]}]
     set insertion [tcl::mathfunc::max {*}[dict values $::clock_delays($clock)]]
     set spread [expr {[tcl::mathfunc::max {*}$differences] - [tcl::mathfunc::min {*}$differences]}]
-    judge [expr {$skew <= $skew_limit}] "$tag lane $lane capture skew [ps $skew] ps over [llength $rows] flops (limit [ps $skew_limit])"
-    judge [expr {$spread <= $spread_limit}] "$tag lane $lane pin-to-D minus pin-to-CK spread [ps $spread] ps (limit [ps $spread_limit])"
+    if {$mode eq "shift"} {
+        puts "info $tag lane $lane: capture skew [ps $skew] ps over [llength $rows] flops, pin-to-D minus pin-to-CK spread [ps $spread] ps, not judged, scan shift"
+    } else {
+        judge [expr {$skew <= $skew_limit}] "$tag lane $lane capture skew [ps $skew] ps over [llength $rows] flops (limit [ps $skew_limit])"
+        judge [expr {$spread <= $spread_limit}] "$tag lane $lane pin-to-D minus pin-to-CK spread [ps $spread] ps (limit [ps $spread_limit])"
+    }
 
     puts $report "lane $lane  corner $corner  mode $mode  clock source [expr {$source eq {} ? $clock : $source}]"
     puts $report [format "%4s  %-48s %10s %10s %10s" bit "capture flop" "pin-to-D" "pin-to-CK" difference]
