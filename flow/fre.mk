@@ -24,8 +24,12 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# State machines keep their RTL encoding. Recoded to one hot, verdict_q and
+# kind_q take new bits under the names of the old ones, and the comparison
+# with the RTL loses every register behind them.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(dir $(DESIGN_CONFIG))synth_canonicalize.tcl
 
 # Flops are mapped from the LVT library alone, so that every register is LVT
 # and has an SDFH twin of the same threshold.
