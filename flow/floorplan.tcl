@@ -92,42 +92,50 @@ set x_keys [snap [expr {56 * $scale}] 0.432]
 set x_pair0 [snap [expr {166 * $scale}] 0.432]
 set x_pair1 [snap [expr {239 * $scale}] 0.432]
 
-# The hole lists stand back to back with chunk pair 0. A strip between two
-# pinless edges would hold only a few isolated rows.
-set x_holes [expr {floor(($x_pair0 - 33.25) / 0.432) * 0.432}]
+# Neighbouring macros stand 2.16 um apart. Where two stacked macros abutted,
+# a pin 48 nm above the upper one's lower edge broke the M4 spacing to the
+# lower one's obstruction. The gap is one row group, so every macro stays on
+# the M4 track grid, and the halos leave no rows in it.
+set gap 2.16
+
+# The hole lists stand back to back with chunk pair 0, a gap apart.
+set x_holes [expr {floor(($x_pair0 - $gap - 33.25) / 0.432) * 0.432}]
 set core_top [expr {$margin + $core_height}]
 set ram_height 46.8
 set chunk_height 84.0
 
 # keys and context stacked in the middle of the core height
-set y [snap [expr {$margin + ($core_height - 3 * $ram_height) / 2}] 0.048]
+set y [snap [expr {$margin + ($core_height - 3 * $ram_height - 2 * $gap) / 2}] 0.048]
 foreach suffix {u_key0 u_context u_key1} {
   put_macro [find_macro fakeram7_64x256 $suffix] $x_keys $y MY
-  set y [expr {$y + $ram_height}]
+  set y [expr {$y + $ram_height + $gap}]
 }
 
 # hole lists facing them
-set y [snap [expr {$margin + ($core_height - 2 * $ram_height) / 2}] 0.048]
+set y [snap [expr {$margin + ($core_height - 2 * $ram_height - $gap) / 2}] 0.048]
 set y_holes $y
 foreach suffix {u_hole0 u_hole1} {
   put_macro [find_macro fakeram7_64x256 $suffix] $x_holes $y R0
-  set y [expr {$y + $ram_height}]
+  set y [expr {$y + $ram_height + $gap}]
 }
 
 # Chunk pairs stand flush with the north core edge, because centring them
 # would leave rows under 14 um at both ends.
 set y_north [expr {$core_top - $chunk_height}]
-set y_south [expr {$core_top - 2 * $chunk_height}]
+set y_south [expr {$core_top - 2 * $chunk_height - $gap}]
 put_macro [find_macro fakeram7_256x256 u_chunk0] $x_pair0 $y_north MY
 put_macro [find_macro fakeram7_256x256 u_chunk1] $x_pair0 $y_south MY
 put_macro [find_macro fakeram7_256x256 u_chunk2] $x_pair1 $y_north R0
 put_macro [find_macro fakeram7_256x256 u_chunk3] $x_pair1 $y_south R0
 
-# Link and free-list regfiles close the chunk channel at its two ends, in its
-# middle so that both chunk pin edges keep their routing.
+# Link and free-list regfiles stand in the middle of the chunk channel, so that
+# both chunk pin edges keep their routing, the link list at its south end.
 set channel_west [expr {$x_pair0 + 33.25}]
 set x_regfile [snap [expr {($channel_west + $x_pair1 - 8.36) / 2}] 0.432]
-put_macro [find_macro fakeregfile_128x64 u_free] $x_regfile [expr {$core_top - 33.6}] R0
+# The free-list regfile draws 8.5 mW on 281 um2. Flush with the north edge it
+# stood 30 um beyond the last row of VSS bumps and dropped 5% on VSS, so it
+# stands 14 row groups lower, its centre near that row (y = 150 um).
+put_macro [find_macro fakeregfile_128x64 u_free] $x_regfile [expr {$core_top - 33.6 - 14 * 2.16}] R0
 put_macro [find_macro fakeregfile_128x64 u_link] $x_regfile $y_south R0
 
 # TAPS
@@ -136,81 +144,7 @@ cut_rows -halo_width_x 2 -halo_width_y 2
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # PINS
-# West: four lanes, lane 0 at the south. Each lane's 72 data pins are centred
-# on its clock pin, and pause follows just north of the group.
-set pin_pitch 0.624
-set lane_span [expr {$core_height / 4}]
-for {set lane 0} {$lane < 4} {incr lane} {
-  set centre [snap [expr {$margin + ($lane + 0.5) * $lane_span}] 0.048]
-  place_pin -pin_name rx_fclk$lane -layer M4 -location [list 0 $centre] -pin_size {0.2 0.024} -force_to_die_boundary
-  for {set bit 0} {$bit < 72} {incr bit} {
-    set step [expr {$bit < 36 ? $bit - 36 : $bit - 35}]
-    place_pin -pin_name "rx_data${lane}\[$bit\]" -layer M4 -pin_size {0.2 0.024} -force_to_die_boundary \
-      -location [list 0 [expr {$centre + $step * $pin_pitch}]]
-  }
-  place_pin -pin_name rx_pause$lane -layer M4 -pin_size {0.2 0.024} -force_to_die_boundary \
-    -location [list 0 [expr {$centre + 38 * $pin_pitch}]]
-}
-
-# East: egress control at the south end, then SA, then data upwards
-set egress {eg_ready eg_valid eg_sop eg_eop eg_error eg_reassembled}
-for {set bit 0} {$bit < 5} {incr bit} {
-  lappend egress "eg_empty\[$bit\]"
-}
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend egress "eg_sa\[$bit\]"
-}
-for {set bit 0} {$bit < 256} {incr bit} {
-  lappend egress "eg_data\[$bit\]"
-}
-set egress_pitch [expr {floor(($core_height - 2) / [llength $egress] / 0.048) * 0.048}]
-set y [snap [expr {$margin + ($core_height - ([llength $egress] - 1) * $egress_pitch) / 2}] 0.048]
-foreach pin $egress {
-  place_pin -pin_name $pin -layer M4 -location [list $die_width $y] -pin_size {0.2 0.024} -force_to_die_boundary
-  set y [expr {$y + $egress_pitch}]
-}
-
-# South: register port west of the clock, test pins east of it
-set register {reg_req reg_wr}
-for {set bit 0} {$bit < 6} {incr bit} {
-  lappend register "reg_addr\[$bit\]"
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend register "reg_wdata\[$bit\]"
-}
-lappend register reg_ack
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend register "reg_rdata\[$bit\]"
-}
-set test {scan_clk scan_mode scan_en}
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend test "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set south_pitch 1.44
-set centre [snap [expr {$die_width / 2}] 0.048]
-place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.2} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 4 * $south_pitch}] 0] -pin_size {0.024 0.2} -force_to_die_boundary
-set x [expr {$centre - 8 * $south_pitch - ([llength $register] - 1) * $south_pitch}]
-foreach pin $register {
-  place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.2} -force_to_die_boundary
-  set x [expr {$x + $south_pitch}]
-}
-set x [expr {$centre + 8 * $south_pitch}]
-foreach pin $test {
-  place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.2} -force_to_die_boundary
-  set x [expr {$x + $south_pitch}]
-}
-
-set unplaced 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    puts "pin [$bterm getName] has no place"
-    incr unplaced
-  }
-}
-if {$unplaced > 0} {
-  error "$unplaced pins left unplaced"
-}
+source $flow/scripts/place_pins.tcl
 
 # M7 RESERVATION
 # The chip's buses take a third of the M7 tracks over the block: 16 tracks in

@@ -42,8 +42,9 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch [expr {4 * $period}]
 # every 50 um in both directions, VSS at multiples of 50 um and VDD offset by
 # 25 um in x and y, and an M8 and an M9 strap of that rail cross at each site.
 # Straps that alternate every 25/3 um meet both rails' sites, and M8 is that
-# dense everywhere, since no signal uses it.
-set wide 1.6
+# dense everywhere, since no signal uses it. Straps take the layers' widest
+# rule (2 um) for the drop north of the last VSS row.
+set wide 2.0
 set fine [expr {25.0 / 3}]
 add_pdn_stripe -grid core -layer M8 -width $wide -pitch [expr {2 * $fine}] -spacing [expr {$fine - $wide}] \
   -offset [expr {25 - $core_y}] -starts_with POWER
@@ -86,6 +87,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
+# A register file draws about 13 mA a rail on 281 um2, over thirty times the
+# density of the logic, and its 45 M4 pins a rail reach only one or two core
+# M5 straps across its 8.36 um width. Its own M5 straps, a pair every
+# 1.08 um, cross every pin about seven times and hand the current to the M6
+# straps above.
+define_pdn_grid -name macro_regfile -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macro_regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid macro_regfile -layers {M4 M5}
+add_pdn_connect -grid macro_regfile -layers {M5 M6}
+
 foreach orient {{R0 R180 MX MY} {R90 R270 MXR90 MYR90}} {
   define_pdn_grid -name macro_[lindex $orient 0] -voltage_domains CORE -macro -orient $orient \
     -halo {2.0 2.0 2.0 2.0} -default
