@@ -40,10 +40,17 @@ STAMPS := $(BUILD)/stamps
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,$(RTL_FILES) flow/fre.mk,$(DONT_USE))
+	$(call stamp,$(RTL_FILES) flow/fre.mk flow/synth_canonicalize.tcl,$(DONT_USE))
 
-$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/scan_swap.tcl $(FLOW_SDC),$(DIE_SIZE))
+# The floorplan reads only the pin order tables of the interface note, so an
+# edit elsewhere in the note leaves its stamp unchanged.
+$(BUILD)/pin_order.txt: doc/interface.rst scripts/pin_table.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/pin_table.tcl $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum $(BUILD)/pin_order.txt FORCE
+	$(call stamp,$< $(BUILD)/pin_order.txt flow/floorplan.tcl flow/scripts/place_pins.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/scan_swap.tcl $(FLOW_SDC),$(DIE_SIZE))
 
 $(STAMPS)/pdn.sum: $(STAMPS)/floorplan.sum FORCE
 	$(call stamp,$< flow/pdn.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl)
@@ -61,7 +68,7 @@ $(STAMPS)/shift_hold.sum: $(STAMPS)/cts.sum FORCE
 	$(call stamp,$< flow/shift_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_SHIFT))
 
 $(STAMPS)/grt.sum: $(STAMPS)/shift_hold.sum FORCE
-	$(call stamp,$< flow/grt.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
+	$(call stamp,$< flow/grt.tcl flow/grt_shift.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
@@ -127,8 +134,10 @@ $(BUILD)/5_1_cts.odb: $(STAMPS)/cts.sum $(BUILD)/4_place.odb
 $(BUILD)/5_cts.odb: $(STAMPS)/shift_hold.sum $(BUILD)/5_1_cts.odb
 	$(call openroad_stage,flow/shift_hold.tcl,5_2_shift_hold)
 
+# Global route and repair in the functional mode, then shift hold and antennas
 $(BUILD)/6_1_grt.odb: $(STAMPS)/grt.sum $(BUILD)/5_cts.odb
 	$(call openroad_stage,flow/grt.tcl,6_1_grt)
+	$(call openroad_stage,flow/grt_shift.tcl,6_1_grt_shift)
 
 $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 	$(call openroad_stage,flow/route.tcl,6_route)
@@ -164,20 +173,7 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/logs/6_gds.log; exit 1; }
 
-# HAND-OFF VIEWS
-# GDS, abstract (pins in the floorplan's order), Liberty for SS, TT and FF,
-# netlist, SPEF and both modes' SDC, in build/views. The per-lane timing report
-# comes from make check-clocks.
-VIEWS_DIR := $(BUILD)/../views
-views: $(BUILD)/7_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	sed '/set_driving_cell/d' $(SDC_FUNC) > $(VIEWS_DIR)/fre_func_no_driver.sdc
-	for corner in SS TT FF; do \
-	  FRE_VIEWS=$(abspath $(VIEWS_DIR)) FRE_VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl \
-	    > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/7_final.gds $(BUILD)/7_final.v $(BUILD)/7_final.spef $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
+include scripts/views.mk
 
 # Congestion of the placed design, judged before the clock tree
 $(BUILD)/reports/4_place_congestion.rpt: $(BUILD)/4_place.odb
