@@ -43,35 +43,11 @@ foreach lane {0 1 2 3} {
 }
 detailed_placement
 clock_tree_synthesis -clk_nets [join [lmap net $fre_tree::tap_nets {$net getName}] " "] \
-  -sink_clustering_enable -dont_use_dummy_load \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -dont_use_dummy_load \
   -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
-# Each SRAM clock pin joins the free register leaf net of the core tree that
-# passes nearest to the pin, so that it is clocked with the registers.
-proc leaf_nets {net} {
-  set leaves {}
-  set register_loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set leaves [concat $leaves [leaf_nets [$output getNet]]]
-        }
-      }
-    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
-      incr register_loads
-    }
-  }
-  if {$register_loads > 0} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
+# Each SRAM clock pin is clocked from the free-register tap of the core tree
+# that passes nearest to the pin, so that it is clocked with the registers.
 proc net_distance {net x y} {
   set nearest 1e12
   foreach iterm [$net getITerms] {
@@ -81,12 +57,18 @@ proc net_distance {net x y} {
   return $nearest
 }
 
+# The pin gets a buffer of its own beside it, fed from the tap net nearest to
+# it, one level above the leaf nets. Hung on a leaf net directly, it stretched
+# that net across the macro's halo and made the leaf's registers up to 125 ps
+# late; fed from a leaf through a buffer, it came 25 to 40 ps after the
+# registers (run 12).
 set core_leaves {}
 foreach net $fre_tree::tap_nets {
   if {[string match core_tap* [$net getName]]} {
-    set core_leaves [concat $core_leaves [leaf_nets $net]]
+    lappend core_leaves $net
   }
 }
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
@@ -100,11 +82,14 @@ foreach entry $sram_clocks {
     }
   }
   if {$best eq "NULL"} {
-    error "no register leaf found for [[$iterm getInst] getName]"
+    error "no register tap found for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  set name sram_clock[incr sram_index]
+  set buffer [fre_tree::add_buffer $name BUFx12f_ASAP7_75t_SL $x $y]
+  [$buffer findITerm A] connect $best
+  $iterm connect [fre_tree::output_net $buffer]
+  puts [format "cts: %s/%s on %s through %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] $name [expr {$best_distance / 1000.0}]]
 }
 detailed_placement
 
@@ -121,11 +106,13 @@ if {[info exists ::env(FRE_TREE_ONLY)]} { exit }
 
 # BALANCE
 # Delay cells ahead of the early branches bring each domain's branches within
-# 20 ps of its latest one (the smallest cell is about 25 ps). A lane's capture tap is left short: its column is
-# timed against the pins, and only its own skew and insertion are bounded.
+# 20 ps of its latest one (the smallest cell is about 25 ps). A lane's capture
+# tap joins its packer branch, because the pause output makes the lane's
+# packer registers port registers too, and signoff judges every port register
+# of a lane against their mean arrival.
 fre_tree::balance {^core$} 20 8
 foreach lane {0 1 2 3} {
-  fre_tree::balance "^lane${lane}(_packer)?\$" 20 8
+  fre_tree::balance "^lane${lane}(_packer|_capture)?\$" 20 8
 }
 detailed_placement
 estimate_parasitics -placement
@@ -134,8 +121,13 @@ report_clock_skew
 stage_report 5_1_cts_before_repair
 
 # TIMING REPAIR
-# The HB delay cells are freed for hold, which takes far fewer of them than of
-# buffers. Every SRAM input needs about 50 ps of hold.
+# The split clock gates share their enable nets, which now cross the die, so
+# the nets are repaired before timing, with the scan enable freed as in
+# placement. The HB delay cells are freed for hold, which takes far fewer of
+# them than of buffers. Every SRAM input needs about 50 ps of hold.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10

@@ -1,16 +1,18 @@
 # Designed clock trees, sourced by flow/cts.tcl.
 #
-# core_clk: the mux output feeds one root buffer at the centre of the core's
-# branch drivers, the root feeds a few trunk buffers, and each trunk buffer
-# feeds the branch drivers of its part of the die. A branch driver is either a
-# tap buffer for a group of free-running registers or a clock gate. The tree
-# builder then builds the tree below each branch driver only, and the branches
-# are balanced afterwards by delay buffers ahead of the early ones. The SRAM
-# clock pins hang on free register leaves (see flow/cts.tcl).
+# core_clk: the mux output feeds a root buffer beside it, the root feeds four
+# trunk buffers through a feed buffer each, and each trunk buffer feeds the branch buffers of its part of
+# the die. A branch buffer feeds the branch drivers near it: tap buffers for
+# groups of free-running registers and clock gates. The tree builder builds only the
+# short tree below each branch driver, and the branches are balanced
+# afterwards by delay buffers ahead of the early ones. The SRAM clock pins
+# hang on free register leaves (see flow/cts.tcl).
 #
 # Each lane: the mux output feeds a capture tap for the 72 capture registers
 # next to the pins, and a packer buffer that feeds a tap for the lane's other
-# free registers and the lane's clock gates (FIFO entries and head).
+# free registers and the lane's clock gates (FIFO entries and head). The
+# capture tap is balanced with the packer branch, because the lane's port
+# registers are judged against their mean arrival.
 
 namespace eval fre_tree {
     variable block
@@ -190,17 +192,21 @@ proc fre_tree::build_core {root_name mux_name port_name} {
             macro { error "clock_trees: macro clock pins must be held back before the core tree is built" }
         }
     }
-    # Gates of at most 64 registers, placed among them, and taps of at most
-    # 64 free registers: every branch below them is two buffers deep.
-    split_gates $gates 64
+    # Gates of at most 24 registers, placed among them, and taps of at most
+    # 32 free registers, so that the builder's tree below each is one level
+    # of short leaf nets.
+    split_gates $gates 24
     set gate_items [lsearch -all -inline -index 1 [clock_sinks $root_net] gate]
-    set drivers [concat [taps core $flops 64] [gate_branches core $gate_items]]
+    set drivers [concat [taps core $flops 32] [gate_branches core $gate_items]]
     foreach item $gate_items { [[lindex $item 0] getInst] swapMaster [master ICGx2_ASAP7_75t_SL] }
-    # Trunk: branch drivers in sixteen groups by location, each fed by a
-    # branch buffer; the branch buffers in four groups, each fed by a trunk
-    # buffer; the trunk buffers fed by the root beside the clock mux.
+
+    # Trunk: branch drivers in 32 groups by location, each fed by a branch
+    # buffer; the branch buffers in four groups, each fed by a trunk buffer;
+    # the trunk buffers fed by the root beside the clock mux. A flatter H-tree
+    # from the centre of the core, tried first, was 40 ps later at its leaves,
+    # since the clock pin is on the south edge.
     set level $drivers
-    foreach {prefix cell parts} {core_branch BUFx16f_ASAP7_75t_SL 16 core_trunk BUFx24_ASAP7_75t_SL 4} {
+    foreach {prefix cell parts} {core_branch BUFx16f_ASAP7_75t_SL 32 core_trunk BUFx24_ASAP7_75t_SL 4} {
         set limit [expr {int(ceil([llength $level] / double($parts)))}]
         set next {}
         set index 0
@@ -215,10 +221,29 @@ proc fre_tree::build_core {root_name mux_name port_name} {
         puts "clock_trees: [llength $next] $prefix buffers over [llength $level] loads"
         set level $next
     }
+    # Each trunk buffer gets a feed of its own beside the root, so that the
+    # root drives four short stubs rather than one Steiner tree across half
+    # the die, and each long wire has one driver and one load.
     set root [add_buffer core_root BUFx24_ASAP7_75t_SL $mux_x [expr {$mux_y + 1080}]]
-    move_sinks $level [output_net $root]
+    set index 0
+    foreach item $level {
+        set feed [add_buffer core_feed$index BUFx24_ASAP7_75t_SL [expr {$mux_x + (2 * $index - 3) * 1500}] [expr {$mux_y + 3240}]]
+        [lindex $item 0] connect [output_net $feed]
+        [$feed findITerm A] connect [output_net $root]
+        incr index
+    }
     [$root findITerm A] connect $root_net
     [$block findInst $mux_name] swapMaster [master AO22x2_ASAP7_75t_SL]
+
+    # The root and trunk nets cross half the die. Double width halves their
+    # resistance, and double spacing keeps the coupling of the wider wire.
+    create_ndr -name clock_trunk -width {M4:0.048 M5:0.048 M6:0.064 M7:0.064} \
+        -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+    foreach inst [$block getInsts] {
+        if {[regexp {^core_(root|feed[0-9]+|trunk[0-9]+)$} [$inst getName]]} {
+            assign_ndr -ndr clock_trunk -net [[output_net $inst] getName]
+        }
+    }
     puts "clock_trees: core_clk: [llength $flops] free registers on [expr {[llength $drivers] - [llength $gate_items]}] taps, [llength $gate_items] clock gates"
 }
 
