@@ -3,9 +3,10 @@ set flow [file dirname [info script]]
 set platform $::env(PLATFORM_DIR)
 
 # ECO ON THE ROUTED DATABASE
-# Reads the detailed route, extracts it, lists the router's last violations
-# and mends setup by metal-free Vt swaps, which it writes to a list;
-# flow/eco_apply.tcl applies them, fills and writes the final views.
+# Reads the detailed route, extracts it and lists the router's last
+# violations. Setup is mended by Vt swaps and hold by delay cells, and both
+# go to a list that flow/eco_apply.tcl applies before it routes the changed
+# nets, fills and writes the final views.
 read_db $build/6_2_route.odb
 source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
@@ -145,13 +146,9 @@ set hold [slack_of min]
 puts [format "eco: extracted slack at the start: setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # TIMING REPAIR
-# Setup only, by SLVT twins on the failing paths: a twin has the same outline
-# and pins, so no wire changes (flow/scripts/eco_timing.tcl). Hold misses are
-# left. In run 11 delay cells in front of the failing pins
-# (eco_timing::hold_delay_cells, 441 cells) brought hold to -10.7 ps, but
-# the detailed router, given the new nets on this routed database, routed
-# every net again from its guide (1.4 million violations a third of the way
-# through its first iteration), so it was stopped.
+# Setup by SLVT twins on the failing paths, which change no wire. Hold by
+# delay cells in front of the pins still failing at FF, whose new and split
+# nets flow/eco_apply.tcl routes alone (flow/scripts/eco_timing.tcl).
 set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
@@ -162,15 +159,31 @@ if {$setup < 0} {
 }
 puts [format "eco: %d cells to SLVT; slack now: setup %.1f ps, hold %.1f ps" $swapped [slack_of max] [slack_of min]]
 
+# HOLD
+# One HB1xp67 gave 21 to 48 ps of hold at FF on the hole SRAM inputs and took
+# up to 95 ps of their setup slack at SS, hence the 120 ps setup floor. The
+# margin is 3 ps: on run 11's database it gave 285 cells, and 10 ps gave 814.
+# Note that the driver nets routed again in flow/eco_apply.tcl change the
+# coupling of their bus neighbours: one untouched write-data pin lost 6.3 ps
+# that way. The lanes are left out, because their capture paths are matched
+# and met hold at FF with 3.7 ps or more.
+set hold_cell HB1xp67_ASAP7_75t_L
+set delays [eco_timing::hold_delay_cells core_clk 3 3 $hold_cell 120]
+puts [format "eco: %d delay cells; slack now: setup %.1f ps, hold %.1f ps" [expr {[llength $delays] / 2}] \
+        [slack_of max] [slack_of min]]
+
 # The changes go to a list that flow/eco_apply.tcl applies to the routed
 # database as it was written: extraction drops the router's patch wires
 # (run 11 lost 28,089 of them), so this session's database is not written.
 set file [open $build/7_eco_changes.tcl w]
-puts $file "# Written by flow/eco.tcl: the ECO's cell swaps, applied by flow/eco_apply.tcl."
+puts $file "# Written by flow/eco.tcl: the ECO's cell swaps and delay cells, applied by flow/eco_apply.tcl."
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
     puts $file [list swap $name [[$inst getMaster] getName]]
   }
+}
+foreach {pin cell} $delays {
+  puts $file [list delay $pin $cell]
 }
 close $file

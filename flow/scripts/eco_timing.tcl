@@ -2,13 +2,10 @@ namespace eval eco_timing {}
 # Timing ECO on a routed database with extracted parasitics, sourced by
 # flow/eco.tcl. repair_timing stopped with a segmentation fault on this block
 # whenever the nets carried extracted parasitics (run 11), so the ECO makes
-# its own two kinds of change:
-#  - setup: cells on failing setup paths take their SLVT twin, which has the
-#    same outline and pins, so no wire changes;
-#  - hold: a delay cell goes in front of each pin that fails hold, on a short
-#    new net beside the pin. The flow does not call this one since run 11:
-#    the new nets need the detailed router, which then routed every net of
-#    the block again (see flow/eco.tcl).
+# its own two kinds of change. For setup, cells on failing paths take their
+# SLVT twin, which has the same outline and pins, so no wire changes. For
+# hold, a delay cell goes in front of each pin that still fails at FF, and
+# flow/eco_apply.tcl routes the new and split nets alone.
 
 proc eco_timing::vt_twin {master_name} {
     if {![string match *_ASAP7_75t_L $master_name]} {
@@ -65,40 +62,47 @@ proc eco_timing::setup_vt_swap {rounds margin} {
     return $swapped
 }
 
-# One delay cell in front of each pin that fails hold, on a new net. Each
-# round takes the pins that still fail; the setup slack of the pin must cover
-# the cell's delay at SS (setup_floor, ps).
-proc eco_timing::hold_delay_cells {rounds margin cell setup_floor} {
-    set block [ord::get_db_block]
+# One delay cell in front of each pin of the clock that fails hold at FF, on a
+# new net. Each round takes the pins that still fail, so a pin can get a chain
+# of cells; the setup slack of the pin must cover a cell's delay at SS
+# (setup_floor, ps). Returns pin and cell pairs in the order of insertion.
+proc eco_timing::hold_delay_cells {clock rounds margin cell setup_floor} {
     set inserted {}
+    set left [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
-        set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+        set paths [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
                        -slack_max $margin -sort_by_slack]
-        if {[llength $paths] == 0} {
-            break
-        }
-        # the pins first: a path found before an insertion is stale after it
+        # Take the pins before the next query, which frees these paths.
         set pins {}
         foreach path $paths {
-            lappend pins [get_property $path endpoint]
+            set pin [get_property $path endpoint]
+            set capture [get_property $path endpoint_clock]
+            if {[$pin is_top_level_port] || $capture eq "" || $capture eq "NULL"} {
+                continue
+            }
+            if {[get_property $capture name] eq $clock} {
+                lappend pins $pin
+            }
         }
         set count 0
         foreach pin $pins {
             set name [get_full_name $pin]
+            if {[dict exists $left $name]} {
+                continue
+            }
             set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
             if {$setup < $setup_floor} {
                 puts [format "eco: hold at %s left: setup slack %.1f ps" $name $setup]
+                dict set left $name 1
                 continue
             }
-            set iterm [sta::sta_to_db_pin $pin]
-            lassign [$iterm getAvgXY] ok x y
-            set buffer eco_hold_[llength $inserted]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
             insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                -buffer_name $buffer -net_name ${buffer}_net
-            lappend inserted $buffer
+                -buffer_name eco_hold -net_name eco_hold_net
+            lappend inserted $name $cell
             incr count
         }
-        puts [format "eco: hold round %d: %d endpoints under %.1f ps, %d delay cells, worst hold now %.1f ps" \
+        puts [format "eco: hold round %d: %d endpoints under %.1f ps at FF, %d delay cells, worst hold now %.1f ps" \
                   $round [llength $pins] $margin $count [worst min]]
         if {$count == 0} {
             break
