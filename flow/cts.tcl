@@ -46,8 +46,8 @@ clock_tree_synthesis -clk_nets [join [lmap net $fre_tree::tap_nets {$net getName
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -dont_use_dummy_load \
   -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
-# Each SRAM clock pin is clocked from the free-register tap of the core tree
-# that passes nearest to the pin, so that it is clocked with the registers.
+# Each SRAM clock pin is clocked from the branch of the core tree that passes
+# nearest to the pin, so that it is clocked with the registers.
 proc net_distance {net x y} {
   set nearest 1e12
   foreach iterm [$net getITerms] {
@@ -57,15 +57,15 @@ proc net_distance {net x y} {
   return $nearest
 }
 
-# The pin gets a buffer of its own beside it, fed from the tap net nearest to
-# it, one level above the leaf nets. Hung on a leaf net directly, it stretched
-# that net across the macro's halo and made the leaf's registers up to 125 ps
-# late; fed from a leaf through a buffer, it came 25 to 40 ps after the
-# registers (run 12).
+# The pin gets a buffer of its own beside it, fed from the nearest branch
+# buffer's net and balanced as a branch of its own. Hung on a leaf net, it
+# stretched that net across the macro's halo and made the leaf's registers up
+# to 125 ps late; hung on a tap's net, it made the whole tap 50 ps late
+# (run 12, run 13's first tree).
 set core_leaves {}
-foreach net $fre_tree::tap_nets {
-  if {[string match core_tap* [$net getName]]} {
-    lappend core_leaves $net
+foreach inst [$block getInsts] {
+  if {[regexp {^core_branch[0-9]+$} [$inst getName]]} {
+    lappend core_leaves [fre_tree::output_net $inst]
   }
 }
 set sram_index 0
@@ -82,12 +82,13 @@ foreach entry $sram_clocks {
     }
   }
   if {$best eq "NULL"} {
-    error "no register tap found for [[$iterm getInst] getName]"
+    error "no branch found for [[$iterm getInst] getName]"
   }
   set name sram_clock[incr sram_index]
   set buffer [fre_tree::add_buffer $name BUFx12f_ASAP7_75t_SL $x $y]
   [$buffer findITerm A] connect $best
   $iterm connect [fre_tree::output_net $buffer]
+  lappend fre_tree::branches [list core $buffer]
   puts [format "cts: %s/%s on %s through %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] $name [expr {$best_distance / 1000.0}]]
 }

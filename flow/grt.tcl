@@ -21,12 +21,13 @@ stage_report 6_1_grt
 # Repair on the global routes' parasitics, then route globally again from
 # scratch: the incremental router left congestion (GRT-0116) on this design
 # where a whole new route had none, and a whole route takes about a minute.
-# Hold is repaired with 30 ps to spare: in the last layout, hold at FF came
-# out 29 ps worse on the extracted wires than on these estimates.
+# Hold is repaired with 15 ps to spare, the gap between these estimates and
+# the extracted wires at the SRAM inputs in run 11; a margin of 30 ps put
+# 13,300 endpoints, mostly scan inputs, under repair (run 12).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 30
+repair_timing -hold -hold_margin 15
 set_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 detailed_placement
 global_route -congestion_report_file $build/reports/6_1_congestion_repaired.rpt -verbose

@@ -20,7 +20,7 @@ global_route -congestion_report_file $build/reports/6_1_congestion_shift.rpt -ve
 estimate_parasitics -global_routing
 stage_report 6_1_grt_shift_before_repair
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 30
+repair_timing -hold -hold_margin 15
 set_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 detailed_placement
 check_placement

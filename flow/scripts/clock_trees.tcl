@@ -63,16 +63,21 @@ proc fre_tree::centroid {items} {
 }
 
 # Split items ({iterm kind x y}) by the median of their wider extent until
-# no group holds more than limit.
-proc fre_tree::bisect {items limit} {
-    if {[llength $items] <= $limit} { return [list $items] }
+# no group holds more than limit items or spans more than span (dbu, in x
+# plus y; 0 for no bound). The span keeps a group from straddling a macro: a
+# tap of 19 registers on both sides of a chunk SRAM came 110 ps after the
+# median tap (run 13's first tree).
+proc fre_tree::bisect {items limit {span 0}} {
+    if {[llength $items] < 2} { return [list $items] }
     set xs [lmap item $items {lindex $item 2}]
     set ys [lmap item $items {lindex $item 3}]
-    set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 2 : 3}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $limit && ($span == 0 || $width + $height <= $span)} { return [list $items] }
+    set wide [expr {$width >= $height ? 2 : 3}]
     set sorted [lsort -integer -index $wide $items]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
+    return [concat [bisect [lrange $sorted 0 $half-1] $limit $span] [bisect [lrange $sorted $half end] $limit $span]]
 }
 
 # A point outside every macro (with a 2 um margin), nearest to the one given.
@@ -145,12 +150,12 @@ proc fre_tree::move_sinks {items net} {
 
 # A tap buffer for each group of free registers, at the group's centre.
 # Returns the taps as branch-driver items {iterm-of-A kind x y}.
-proc fre_tree::taps {prefix flops limit} {
+proc fre_tree::taps {prefix flops limit {span 0}} {
     variable tap_nets
     variable branches
     set drivers {}
     set index 0
-    foreach group [bisect $flops $limit] {
+    foreach group [bisect $flops $limit $span] {
         lassign [centroid $group] x y
         set tap [add_buffer ${prefix}_tap$index BUFx12f_ASAP7_75t_SL $x $y]
         move_sinks $group [output_net $tap]
@@ -197,7 +202,7 @@ proc fre_tree::build_core {root_name mux_name port_name} {
     # of short leaf nets.
     split_gates $gates 24
     set gate_items [lsearch -all -inline -index 1 [clock_sinks $root_net] gate]
-    set drivers [concat [taps core $flops 32] [gate_branches core $gate_items]]
+    set drivers [concat [taps core $flops 32 40000] [gate_branches core $gate_items]]
     foreach item $gate_items { [[lindex $item 0] getInst] swapMaster [master ICGx2_ASAP7_75t_SL] }
 
     # Trunk: branch drivers in 32 groups by location, each fed by a branch
@@ -306,7 +311,7 @@ proc fre_tree::find_branches {} {
     }
 }
 
-# Register clock pins below a branch driver, through the tree's buffers.
+# Register and macro clock pins below a branch driver, through the tree's buffers.
 proc fre_tree::branch_sinks {inst} {
     set sinks {}
     set queue [list [output_net $inst]]
@@ -318,7 +323,7 @@ proc fre_tree::branch_sinks {inst} {
             set load [$iterm getInst]
             set master [$load getMaster]
             if {[$master isBlock]} {
-                continue
+                lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
             } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
                 lappend queue [output_net $load]
             } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
@@ -417,7 +422,7 @@ proc fre_tree::split_gates {gates limit} {
     foreach gate $gates {
         set output [output_net $gate]
         set flops [lsearch -all -inline -index 1 [clock_sinks $output] flop]
-        set groups [bisect $flops $limit]
+        set groups [bisect $flops $limit 40000]
         lassign [centroid [lindex $groups 0]] x y
         lassign [free_point $x $y] x y
         $gate setLocation $x $y
