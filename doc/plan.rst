@@ -562,6 +562,12 @@ The lane clocks are asynchronous to ``core_clk`` and to each other. Every
 domain's clock passes a clock mux (``clock_mux``) that selects ``scan_clk`` in
 shift mode.
 
+The skew and insertion limits apply to ``core_clk`` and to each ``rx_fclkN``
+in the functional mode. In shift mode ``scan_clk`` drives every register
+through the clock muxes at 100 MHz. It must meet setup and hold and the
+sign-off checks, but its skew and insertion are reported for information
+only, and the clock check prints them as such.
+
 Each lane clock has a tree of its own. The clock pin sits in the middle of its
 lane's 72 data pins, and the mux sits just inside it. The 72 capture flops
 stand in a column within a few microns of their pins, in pin order, so every
@@ -570,11 +576,19 @@ column from its middle. The receiver, packer and FIFO storage lie east of the
 column on the same tree. The lane's FIFO entries are clocked through one
 clock gate each, which loads only the entry being written.
 
-The core tree is rooted at the die centre. ``core_clk`` enters at the middle
-of the south edge and runs north to the mux at the centre, from where the tree
-spreads over the die. The SRAM clock pins hang on the same tree as the flops,
-not on a separate macro tree, to keep the skew between the SRAMs and the flops
-that drive them, and with it the hold buffers at the SRAM inputs, small.
+The core tree starts at the mux beside the ``core_clk`` pin in the middle of
+the south edge. A root buffer there drives one feed buffer for each of four
+trunk buffers, one per quarter of the die, so that every long trunk wire has
+one driver and one load. Each trunk buffer drives eight branch buffers, and
+each branch buffer drives the clock gates and register taps of its part of
+the die. Gates are split to at most 24 registers and taps hold at most 32,
+each group within 40 um. The branches are balanced by delay cells ahead of
+the early ones. A tree rooted at the die centre was tried (run 12) and was
+40 ps later at its leaves, because the pin sits 95 um south of the centre.
+The SRAM clock pins hang on the same tree as the flops, each through a
+buffer of its own balanced as a branch, not on a separate macro tree, to keep
+the skew between the SRAMs and the flops that drive them, and with it the
+hold buffers at the SRAM inputs, small.
 
 .. list-table::
    :header-rows: 1
@@ -918,10 +932,10 @@ inside the 80 ps skew limit.
      - skew plus at most 20 ps of data path difference
    * - core skew
      - 80 ps
-     - tree from the die centre, SRAMs on the flop tree
+     - balanced branches, SRAMs on the flop tree
    * - core insertion
      - 350 ps
-     - about 50 ps from the pin to the centre and 250 ps of tree
+     - about 50 ps from the pin to the trunks and 250 ps of tree
    * - SLVT share
      - 28% of cells
      - LVT flops and clock buffers, SLVT only on paths that need it
