@@ -106,3 +106,19 @@ estimate, because those views are typical only and abstract.
      - 0 (run 10)
      - 5 (router); deck clean on 120 of 600 windows
      - 58,805 die, 14,332 cells
+   * - `12 <run12.rst>`_
+     - trials on estimates: IR regrid of run 11, synthesis against the rtl check, four clock trees to global route
+     - -34.6 (first global route, 12b)
+     - -0.79
+     - -18.4
+     - 0
+     - not run
+     - 58,805 die, 14,462 cells
+   * - `13 <run13.rst>`_
+     - the whole flow from synthesis, detailed route, ECO, GDS, whole signoff run (FAIL)
+     - -28.1
+     - -0.17
+     - +3.0 (FF, flow); shift -79.9 (signoff)
+     - 0
+     - 7 corner spacing (signoff routing); 4 M3.S.6 on 120 of 600 windows
+     - 58,805 die, 14,748 cells

@@ -1,17 +1,21 @@
 name,figure,value
 fre,bench_cycles_per_100_beats,100
 fre,bench_cycles_per_100_fragments,184
+fre,bench_lone_lane_percent,75.5
+fre,bench_lone_lane_percent_stop_distance,98.4
+fre,bench_long_packet_gbps,40
+fre,bench_long_packet_gbps_stop_distance,53
 fre,bench_reassembly_latency_cycles,9
-fre,cell_area_um2,14112.4
+fre,cell_area_um2,14528.2
 fre,core_area_um2,56687
 fre,die_area_um2,58805.2
-fre,excepted_endpoints,20504
+fre,excepted_endpoints,20505
 fre,exceptions,15
-fre,hold_slack_ns,-0.120551
+fre,hold_slack_ns,-0.079853
 fre,max_delays_ns,4.25
 fre,period_ns,1
-fre,power_mw,113.096
-fre,setup_slack_ns,-0.00934
-fre,synth_cells,66261
-fre,timed_endpoints,79090
-fre,wire_length_um,858778
+fre,power_mw,117.64
+fre,setup_slack_ns,-0.028089
+fre,synth_cells,66394
+fre,timed_endpoints,79788
+fre,wire_length_um,860880

@@ -33,15 +33,17 @@ model = ["macros/fakeregfile_128x64.sv"]
 
 # CROSSINGS
 # A FIFO side's synchronizers are cleared by that side's lane reset, which is a register of its own clock.
+# Some source registers go by the synchronizer's input net (u_open_sync.d for read_open_q), the name that
+# the netlist keeps since synthesis flattens before dropping aliases.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*_fifo.write_gray_q", "u_lane*_fifo.end_gray_q"]
+from = ["u_lane*_fifo.write_gray_q", "u_lane*_fifo.end_gray_q", "u_lane*_fifo.u_write_pointer_sync.d", "u_lane*_fifo.u_end_count_sync.d"]
 gated_by = ["core_lane_reset_q"]
 reason = "Gray write pointer and end-beat count of each lane FIFO, into the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*_fifo.read_gray_q", "u_lane*_fifo.read_open_q"]
+from = ["u_lane*_fifo.read_gray_q", "u_lane*_fifo.u_read_pointer_sync.d", "u_lane*_fifo.u_open_sync.d"]
 gated_by = ["lane*_reset_q"]
 reason = "Gray read pointer of each lane FIFO, and the end of initialisation that opens it, into the lane clock"
 
@@ -52,7 +54,7 @@ reason = "FIFO words are read only at entries that the synchronized write pointe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.lane_reset"]
+from = ["u_regs.ctrl_q"]
 reason = "CTRL.LANE_RESET bits into each lane clock"
 
 [[crossing]]

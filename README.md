@@ -6,16 +6,16 @@ in SystemVerilog for ASAP7. It takes decrypted inner IPv4 packets on four
 boundaries into a 256-bit pipeline at 1.0 GHz, passes unfragmented packets
 through, and reassembles fragmented datagrams in a 512-chunk buffer before
 sending them to the rules engine on a valid/ready stream. It holds eleven
-SRAM macros and, at `LANE_FIFO_DEPTH` 6, about 69,000 cells before the clock tree and 86,800 after it and timing repair.
+SRAM macros and, at `LANE_FIFO_DEPTH` 6, about 71,000 cells before the clock tree and 90,000 after it and timing repair.
 
-![final layout, run 11](runs/run11_final.png)
+![final layout, run 13](runs/run13_final.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and flow
-are complete, and the RTL is frozen (below). Run 11 took the block through
-detailed routing, an ECO on the routed database, fill and GDS, and made a
-whole `signoff` run in both modes: the verdict is SIGNOFF FAIL, with every
-failing item listed in `signoff/pending` and in the table below. The run
-table is in [runs/README.rst](runs/README.rst).
+The design is **not signed off**. Run 13 (layout from commit fd4fe4e, signoff on 5424cb1) took the
+block from synthesis through detailed routing, an ECO on the routed
+database, fill and GDS, and made a whole `signoff` run in both modes:
+the verdict is SIGNOFF FAIL (23 passed; failed: crossings, routing, drc,
+slack, electrical), and the own clock check misses core_clk insertion. What is closed and what is open is listed below and in
+`signoff/pending`. The run table is in [runs/README.rst](runs/README.rst).
 
 ## RTL freeze
 
@@ -33,24 +33,25 @@ wires extracted from the final layout unless a row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk setup, func | slack >= 0 | -9.3 ps WNS, -19.4 ps TNS, 3 endpoints (signoff, SS) | [run 11](runs/run11.rst) |
-| lane setup, func | slack >= 0 | met (+438.9 ps or more, flow report on extracted wires) | run 11 |
-| hold, func | slack >= 0 | -23.9 ps at FF, 100 endpoints, all at the hole SRAMs' inputs (signoff) | run 11 |
-| hold, shift | slack >= 0 | -120.6 ps at SS, -86.9 ps at FF, from `scan_in[7]` (signoff) | run 11 |
-| core_clk skew / insertion | 80 ps / 350 ps | 142.5 / 486.7 ps SS func, 127.0 / 366.5 ps FF func; shift 580.1 ps SS (own check, extracted) | run 11 |
-| lane capture skew / insertion / spread | 80 / 350 / 120 ps | 4.4 / 231.1 / 4.6 ps SS func; shift insertion 402.0 ps SS, 279.4 ps FF (own check, extracted) | run 11 |
-| clock-pin slew at TT (signoff) | 60 ps | 178 ps at the egress entry flops, 184 of 18,356 pins over | run 11 |
-| SLVT share | <= 28% of cells | 12.7% (own check on the final layout) | run 11 |
-| starting utilization | 52% | 52.0% (die 295.92 x 198.72 um) | run 08 |
-| static IR drop | <= 3% per rail | VDD 4.08%, VSS 5.06% at the free-list SRAM (signoff) | run 11 |
-| DRC and LVS | clean | DRC clean on the deck's 120 sampled windows of 600; LVS clean (signoff) | run 11 |
-| power | reported | 113.1 mW at TT on the signoff workload | run 11 |
+| core_clk setup, func | slack >= 0 | -28.1 ps WNS, 27 endpoints, link regfile to chunk SRAM address (signoff, SS) | [run 13](runs/run13.rst) |
+| lane setup, func | slack >= 0 | met (+599.5 ps or more, flow report on extracted wires) | run 13 |
+| hold, func | slack >= 0 | met at SS, TT and FF (signoff) | run 13 |
+| hold, shift | slack >= 0 | -79.9 ps at SS, -59.2 ps at FF, from `scan_in[7]`, 5 to 6 endpoints (signoff) | run 13 |
+| core_clk skew / insertion | 80 ps / 350 ps | 69.5 / 410.8 ps SS func, 61.5 / 289.1 ps FF func (own check, extracted, SRAM clock pins included) | run 13 |
+| lane capture skew / insertion / spread | 80 / 350 / 120 ps | at most 4.1 / 225.3 / 4.0 ps SS func (own check, extracted) | run 13 |
+| lane port registers and clock-pin slew (signoff `clocks`) | 62.5 ps / 60 ps at TT | pass | run 13 |
+| SLVT share | <= 28% of cells | 17.3% (own check on the final layout) | run 13 |
+| starting utilization | 52% | 52.1% (die 295.92 x 198.72 um, 58,805 um2, goal 58,806) | run 13 |
+| static IR drop | <= 3% per rail | VDD 2.44%, VSS 2.76% (signoff) | run 13 |
+| DRC and LVS | clean | LVS clean; DRC 4 M3.S.6 markers on the deck's 120 sampled windows, at the ECO's rerouted nets | run 13 |
+| register comparison with the RTL (signoff `rtl`) | pass | pass (18,442 of 18,446 registers proved, 4 parity registers on random runs) | run 13 |
+| power | reported | see `runs/signoff.csv`, run 13 | run 13 |
 | cycles per 100 beats | <= 100 | 100 | `signoff --only bench` |
 | cycles per 100 fragments | <= 200 | 184 | `signoff --only bench` |
 | reassembly latency | <= 11 cycles | 9 | `signoff --only bench` |
 | coverage, lines and branches | >= 90% | 99.5% and 99.2% | `signoff --only coverage` |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| placed cells | about 50,000 | 69,344 before the tree, 86,789 after it and repair (fill and taps aside) | run 08, run 10 |
+| placed cells | about 50,000 | 71,241 before the tree, 90,052 after it and repair (fill and taps aside) | run 13 |
 
 ## Layout of the repository
 
@@ -82,38 +83,46 @@ if results should survive a new checkout.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the four-state and VT checks, the floorplan check, and the expected failures of the own checks on bad inputs |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
 | `make cts`, `make grt`, `make route` | clock trees and repair, global route, detailed route |
-| `make eco` | the ECO on the routed database (`flow/eco.tcl`): repair of the extracted setup and hold misses, and new wires for the changed nets and the nets in the router's last violations, the rest of the wiring kept; then fill, extraction and the final views |
+| `make eco` | the ECO on the routed database (`flow/eco.tcl`, `flow/eco_apply.tcl`): Vt swaps on failing setup paths, delay cells at the hold misses at FF routed with every other net held as fixed wiring, then fill, the final views and extraction |
 | `make final` | through routing, the ECO and GDS (`build/flow/7_final.gds`) |
-| `make views` | the hand-off views in `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF (a session each), netlist, SPEF and both modes' SDC; the per-lane timing report comes from `make check-clocks` |
+| `make views` | the hand-off views in `build/views`: GDS, LEF abstract (pin order checked against the table in `doc/interface.rst`), Liberty at SS, TT and FF (a session each), netlist, SPEF, hand-off SDC for each mode and corner (compared with the working SDC on the final database) and the per-lane timing report; it needs a signoff run on the same database |
 | `make signoff` | the GDS, then `signoff run signoff/fre.toml` and the own checks |
 
 `.ci/run` installs what it needs and runs `make ci`.
 
 ## Open items
 
-- Core clock insertion and skew: the designed tree balances its branches,
-  but insertion is 486.7 ps at SS against 350 and skew 142.5 ps on the
-  extracted wires (run 11). In shift mode `scan_clk` reaches the five clock
-  muxes through one repair repeater, which adds about 100 ps at SS; a
-  buffered `scan_clk` tried on the global routes gained nothing on the
-  flow's estimate.
-- Timing: setup -9.3 ps and hold -23.9 ps (func), shift hold -120.6 ps from
-  `scan_in[7]`. `repair_timing` crashed on the extracted database, and hold
-  delay cells there made the detailed router route every net again, so the
-  ECO mends setup by Vt swaps only (run 11).
-- Layout: five router violations where stacked macros abut; one tie cell
-  drives 354 pins (18.4 ns edge); 313 ports have no buffer; IR drop over
-  3% at the free-list SRAM; clock-pin slew at TT over 60 ps at 184 pins;
-  lane port registers up to 84 ps from the mean arrival. `routing` and
-  `clocks` in `signoff/pending` give the counts.
-- `rtl`: 5,352 of 18,318 registers of the final netlist have no proved
-  partner in the RTL or differ (equiv against the synthesized netlist and
-  gatesim on both netlists pass); synthesis does not keep register names.
+All are in `signoff/pending` with their figures and causes, and in
+[run 13](runs/run13.rst).
+
+- Setup -28.1 ps at SS: the link regfile's clock comes 64 ps after the chunk
+  SRAMs' through two balancing cells. Moving it earlier was not tried.
+- Shift hold -79.9 ps from `scan_in[7]`, and 179 to 212 pins over the slew
+  limit on the `scan_mode` and scan-input nets: placement repairs nets with
+  those inputs held by case analysis. Freeing them needs the flow again from
+  placement.
+- Seven corner-spacing routing violations and four M3.S.6 markers where the
+  ECO's 16 hold delay cells were routed against wiring held as fixed
+  shapes; the router does not apply corner spacing against held wiring.
+- Synchronizer sources renamed by the new synthesis were unlisted in the
+  whole run; `signoff/fre.toml` lists them now (judged by `--only
+  crossings`, run 13).
+- core_clk insertion 410.8 ps at SS against 350 (skew 69.5 ps met), after
+  three tree designs.
+- `make views` and the release run were not made on run 13's database.
+- Lone-lane rate at depth 6 (review finding R14): in the workload run lane 1
+  alone sends on 75.5% of its edges when its cluster stops at the first edge
+  of pause (38.4 of 50.9 Gb/s, FIGURE `lone_lane_percent`), and on 98.4%
+  when it sends its four words after pause (`lone_lane_percent_stop_distance`).
+  By the plan's derivation depth 8 keeps a served lane at its full rate; each
+  long packet still waits for the pause level before the merge takes it,
+  which leaves about 96% and 98%. The bench does not run depth 8.
 - The placed count is above the planned 50,000 cells at every accepted depth
   (see `doc/plan.rst`, Lane FIFO depth).
 - The sustained rate with 1,500-byte packets on every lane is 40 Gb/s at
-  depth 6, against the 200 Gb/s share of the chip (review finding R3, no fix
-  within the requirements).
+  depth 6 when clusters stop at once and 53 Gb/s when they use their stop
+  distance, against the 200 Gb/s share of the chip (review finding R3, no
+  fix within the requirements).
 - Three mutants survive that cannot be seen at the ports (idle macro reads,
   unused free-list bits, and a parser wait that the lane FIFO's matched
   synchronizers never exercise); `tb/README.rst` gives the reasons.
