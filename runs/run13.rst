@@ -186,6 +186,8 @@ against the pin window, signoff's SS extraction):
    lane 1 SS: insertion 203.3 ps, skew 4.1 ps, spread 4.0 ps, setup slack 648.5 ps, hold slack 379.2 ps, over 72 capture flops
    lane 2 SS: insertion 202.1 ps, skew 3.7 ps, spread 3.7 ps, setup slack 647.3 ps, hold slack 380.3 ps, over 72 capture flops
    lane 3 SS: insertion 199.4 ps, skew 3.4 ps, spread 3.6 ps, setup slack 644.1 ps, hold slack 383.1 ps, over 72 capture flops
+   lane 0 FF: insertion 115.0 ps, skew 3.7 ps, spread 3.7 ps, setup slack 599.5 ps, hold slack 452.2 ps, over 72 capture flops
+   lane 3 FF: insertion 115.8 ps, skew 3.1 ps, spread 3.2 ps, setup slack 600.2 ps, hold slack 451.4 ps, over 72 capture flops
 
 In shift mode scan_clk reached the registers at 371.5 to 554.1 ps at SS
 (information only).
@@ -207,8 +209,10 @@ Causes of what is left
   meet held wires at 7 places.
 * Crossings: the netlist now names some synchronizer sources after the
   synchronizer's input net (``u_open_sync.d`` for ``read_open_q``,
-  ``u_regs.ctrl_q`` for ``lane_reset``); ``signoff/fre.toml`` lists the new
-  names after this run, which ``--only crossings`` judges below.
+  ``u_regs.ctrl_q`` for ``lane_reset``) and the lane reset after the
+  receiver's ``rst`` input. With those names in ``signoff/fre.toml``,
+  ``signoff run --only crossings`` on the same database passes (10 of 10),
+  and ``--only slack,electrical`` with the new pending rows gives both OPEN.
 * core_clk insertion: the tree is balanced to its latest branch (381 ps on
   the estimate), 60 ps over the limit at SS on the extracted wires.
 

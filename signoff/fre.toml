@@ -44,7 +44,7 @@ reason = "Gray write pointer and end-beat count of each lane FIFO, into the core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*_fifo.read_gray_q", "u_lane*_fifo.u_read_pointer_sync.d", "u_lane*_fifo.u_open_sync.d"]
-gated_by = ["lane*_reset_q"]
+gated_by = ["lane*_reset_q", "u_lane*_rx.rst"]
 reason = "Gray read pointer of each lane FIFO, and the end of initialisation that opens it, into the lane clock"
 
 [[crossing]]

@@ -105,8 +105,8 @@ All are in `signoff/pending` with their figures and causes, and in
   ECO's 16 hold delay cells were routed against wiring held as fixed
   shapes; the router does not apply corner spacing against held wiring.
 - Synchronizer sources renamed by the new synthesis were unlisted in the
-  whole run; `signoff/fre.toml` lists them now (judged by `--only
-  crossings`, run 13).
+  whole run; with the new names in `signoff/fre.toml`, `--only crossings`
+  on the same database passes (run 13). The whole run has not been repeated.
 - core_clk insertion 410.8 ps at SS against 350 (skew 69.5 ps met), after
   three tree designs.
 - `make views` and the release run were not made on run 13's database.
