@@ -59,16 +59,16 @@ $(STAMPS)/gplace.sum: $(STAMPS)/pdn.sum FORCE
 	$(call stamp,$< flow/gplace.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/scan_stitch.tcl $(FLOW_SDC))
 
 $(STAMPS)/place.sum: $(STAMPS)/gplace.sum FORCE
-	$(call stamp,$< flow/place.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl flow/scripts/layout_boxes.tcl $(FLOW_SDC))
+	$(call stamp,$< flow/place.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl flow/scripts/layout_boxes.tcl $(FLOW_SDC))
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
-	$(call stamp,$< flow/cts.tcl flow/scripts/clock_trees.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,$< flow/cts.tcl flow/scripts/clock_trees.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 $(STAMPS)/shift_hold.sum: $(STAMPS)/cts.sum FORCE
 	$(call stamp,$< flow/shift_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_SHIFT))
 
 $(STAMPS)/grt.sum: $(STAMPS)/shift_hold.sum FORCE
-	$(call stamp,$< flow/grt.tcl flow/grt_shift.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,$< flow/grt.tcl flow/grt_shift.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))

@@ -4,6 +4,7 @@ set flow [file dirname [info script]]
 read_db $build/4_place.odb
 source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
+source $flow/scripts/repair.tcl
 source $flow/scripts/timing_report.tcl
 read_sdc $::env(FRE_SDC_FUNC)
 set block [ord::get_db_block]
@@ -69,6 +70,7 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_index 0
+set useful_skew {}
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
@@ -89,6 +91,9 @@ foreach entry $sram_clocks {
   [$buffer findITerm A] connect $best
   $iterm connect [fre_tree::output_net $buffer]
   lappend fre_tree::branches [list core $buffer]
+  if {[[$iterm getInst] getName] eq "u_core.u_links.u_link" && [[$iterm getMTerm] getName] eq "rclk"} {
+    dict set useful_skew $name {-30 10}
+  }
   puts [format "cts: %s/%s on %s through %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] $name [expr {$best_distance / 1000.0}]]
 }
@@ -96,11 +101,15 @@ detailed_placement
 
 # PROPAGATED CLOCKS
 # Port budgets count from the mean arrival at the registers, so the
-# constraints are read again once the tree exists.
+# constraints are read again once the tree exists. The helper picks the
+# register nearest the mean when the constraints are read, so the wires are
+# estimated first: read before them, in run 13, it picked from arrivals
+# without wires, and shift hold at the first flop of a chain read +13.2 ps in
+# the flow and -79.9 ps at sign-off.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FRE_SDC_FUNC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 fre_tree::report_branches "branches as built, slow corner"
 write_db $build/5_1_cts_tree.odb
 if {[info exists ::env(FRE_TREE_ONLY)]} { exit }
@@ -111,7 +120,18 @@ if {[info exists ::env(FRE_TREE_ONLY)]} { exit }
 # tap joins its packer branch, because the pause output makes the lane's
 # packer registers port registers too, and signoff judges every port register
 # of a lane against their mean arrival.
-fre_tree::balance {^core$} 20 8
+#
+# The link file's read clock is brought 30 ps ahead of the latest branch,
+# within 10 ps. Its read data reach the chunk SRAMs' addresses through the
+# next-chunk logic, the worst setup path of run 13 (-28.1 ps at SS after the
+# ECO, with the read clock 64 ps after the chunk SRAMs' clocks), while its
+# read address had 56.6 ps to spare on the same wires. 30 ps keeps the pin
+# above the earliest registers (341 ps at SS in run 13), so the core skew
+# stays as it was.
+if {[dict size $useful_skew] != 1} {
+  error "cts: the link file's read clock pin was not found"
+}
+fre_tree::balance {^core$} 20 8 $useful_skew
 foreach lane {0 1 2 3} {
   fre_tree::balance "^lane${lane}(_packer|_capture)?\$" 20 8
 }
@@ -123,12 +143,10 @@ stage_report 5_1_cts_before_repair
 
 # TIMING REPAIR
 # The split clock gates share their enable nets, which now cross the die, so
-# the nets are repaired before timing, with the scan enable freed as in
+# the nets are repaired before timing, with the scan ports freed as in
 # placement. The HB delay cells are freed for hold, which takes far fewer of
 # them than of buffers. Every SRAM input needs about 50 ps of hold.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
+fre_repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10

@@ -12,9 +12,6 @@ source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
 source $flow/scripts/eco_timing.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FRE_SDC_FUNC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
@@ -24,6 +21,11 @@ write_spef $build/6_2_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_2_route.spef
 }
+# The constraints follow the extraction, as at sign-off, so that the port
+# budgets' reference register is picked on the same wires.
+set ::clock_tree_built 1
+read_sdc $::env(FRE_SDC_FUNC)
+set_propagated_clock [all_clocks]
 stage_report 6_2_route
 
 # NETS IN THE ROUTER'S VIOLATIONS

@@ -10,9 +10,6 @@ read_db $build/6_2_route.odb
 source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FRE_SDC_FUNC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
@@ -204,4 +201,7 @@ write_spef $build/7_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FRE_SDC_FUNC)
+set_propagated_clock [all_clocks]
 stage_report 7_final

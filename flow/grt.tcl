@@ -5,10 +5,11 @@ set platform $::env(PLATFORM_DIR)
 read_db $build/5_cts.odb
 source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
+source $flow/scripts/repair.tcl
 source $flow/scripts/timing_report.tcl
-set ::clock_tree_built 1
+# Read first with ideal clocks, so that the router knows the clock nets; read
+# again below, once the wires are estimated.
 read_sdc $::env(FRE_SDC_FUNC)
-set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # Signals use M2 to M7 and the tree M4 to M7. M8 and M9 carry only power.
@@ -16,6 +17,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/reports/6_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The constraints are read once the wires are estimated, so that the port
+# budgets' reference register is picked as sign-off picks it (see flow/cts.tcl).
+set ::clock_tree_built 1
+read_sdc $::env(FRE_SDC_FUNC)
+set_propagated_clock [all_clocks]
 stage_report 6_1_grt
 
 # Repair on the global routes' parasitics, then route globally again from
@@ -24,7 +30,7 @@ stage_report 6_1_grt
 # Hold is repaired with 15 ps to spare, the gap between these estimates and
 # the extracted wires at the SRAM inputs in run 11; a margin of 30 ps put
 # 13,300 endpoints, mostly scan inputs, under repair (run 12).
-repair_design -slew_margin 10 -cap_margin 10
+fre_repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 15

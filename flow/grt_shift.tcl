@@ -5,9 +5,9 @@ read_db $build/6_1_grt_func.odb
 source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
-set ::clock_tree_built 1
+# Read first with ideal clocks, so that the router knows the clock nets; read
+# again below, once the wires are estimated.
 read_sdc $::env(FRE_SDC_SHIFT)
-set_propagated_clock [all_clocks]
 
 # SHIFT HOLD
 # Shift hold is repaired again on the global routes, in a session of its own
@@ -18,6 +18,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/reports/6_1_congestion_shift.rpt -verbose
 estimate_parasitics -global_routing
+# The constraints are read once the wires are estimated, so that the port
+# budgets' reference register is picked as sign-off picks it (see flow/cts.tcl).
+set ::clock_tree_built 1
+read_sdc $::env(FRE_SDC_SHIFT)
+set_propagated_clock [all_clocks]
 stage_report 6_1_grt_shift_before_repair
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 15

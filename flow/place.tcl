@@ -4,6 +4,7 @@ set flow [file dirname [info script]]
 read_db $build/4_1_gplace.odb
 source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
+source $flow/scripts/repair.tcl
 source $flow/scripts/timing_report.tcl
 source $flow/scripts/layout_boxes.tcl
 read_sdc $::env(FRE_SDC)
@@ -23,10 +24,9 @@ estimate_parasitics -placement
 # ELECTRICAL REPAIR
 # Margins leave room for the growth in wire load after routing. The scan
 # enable is constant in both modes' constraints, which would leave its 19,000
-# loads unbuffered, so it is freed while the nets are repaired.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 80
-set_case_analysis 0 [get_ports scan_en]
+# loads unbuffered, so the scan ports are freed while the nets are repaired
+# (fre_repair_design in flow/scripts/settings.tcl).
+fre_repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 80
 
 # SETUP REPAIR
 # Hold waits for the clock tree.

@@ -371,8 +371,11 @@ proc fre_tree::report_branches {title} {
 }
 
 # Delay buffers ahead of the early branches of one domain, so that every
-# branch's mean latency comes within tolerance of the latest one.
-proc fre_tree::balance {domain_regexp tolerance rounds} {
+# branch's mean latency comes within tolerance of the latest one. offsets
+# maps a branch driver's name to {offset tolerance} in ps: that branch is
+# brought to the latest one plus the offset (useful skew), within its own
+# tolerance, and may also take the smallest buffer.
+proc fre_tree::balance {domain_regexp tolerance rounds {offsets {}}} {
     variable block
     variable counter
     for {set round 0} {$round < $rounds} {incr round} {
@@ -383,12 +386,20 @@ proc fre_tree::balance {domain_regexp tolerance rounds} {
         set inserted 0
         foreach figure $figures {
             lassign $figure domain inst mean
-            set deficit [expr {$target - $mean}]
-            if {$deficit <= $tolerance} continue
+            set goal $target
+            set within $tolerance
+            set candidates {HB4xp67_ASAP7_75t_SL 58 HB3xp67_ASAP7_75t_SL 45 HB2xp67_ASAP7_75t_SL 35 BUFx4_ASAP7_75t_SL 25}
+            if {[dict exists $offsets [$inst getName]]} {
+                lassign [dict get $offsets [$inst getName]] offset within
+                set goal [expr {$target + $offset}]
+                lappend candidates BUFx2_ASAP7_75t_SL 15
+            }
+            set deficit [expr {$goal - $mean}]
+            if {$deficit <= $within} continue
             # One cell per branch and round, the slowest whose delay at SS
             # (about, driving a tree buffer or a gate) fits in the deficit.
             set cell ""
-            foreach {candidate delay} {HB4xp67_ASAP7_75t_SL 58 HB3xp67_ASAP7_75t_SL 45 HB2xp67_ASAP7_75t_SL 35 BUFx4_ASAP7_75t_SL 25} {
+            foreach {candidate delay} $candidates {
                 if {$delay <= $deficit} {
                     set cell $candidate
                     break
