@@ -65,16 +65,16 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call stamp,$< flow/cts.tcl flow/scripts/clock_trees.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 $(STAMPS)/shift_hold.sum: $(STAMPS)/cts.sum FORCE
-	$(call stamp,$< flow/shift_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_SHIFT))
+	$(call stamp,$< flow/shift_hold.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_SHIFT))
 
 $(STAMPS)/grt.sum: $(STAMPS)/shift_hold.sum FORCE
-	$(call stamp,$< flow/grt.tcl flow/grt_shift.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,$< flow/grt.tcl flow/grt_shift.tcl flow/scripts/repair.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_apply.tcl flow/scripts/eco_timing.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
+	$(call stamp,$< flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/eco_clean.tcl flow/eco_final.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/one_corner.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 # SYNTHESIS
 ORFS_WORK := $(abspath $(BUILD))/orfs
@@ -131,11 +131,22 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sum $(BUILD)/4_1_gplace.odb
 $(BUILD)/5_1_cts.odb: $(STAMPS)/cts.sum $(BUILD)/4_place.odb
 	$(call openroad_stage,flow/cts.tcl,5_1_cts)
 
-$(BUILD)/5_cts.odb: $(STAMPS)/shift_hold.sum $(BUILD)/5_1_cts.odb
+# Sequential libraries for the sessions that time scan shift, with the clock
+# gates' condition dropped as signoff drops it (flow/scripts/icg_liberty.sh).
+# They are order-only: the stamps follow the script, not the copies' dates.
+SHIFT_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS FF,$(BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/scripts/icg_liberty.sh
+	@mkdir -p $(dir $@)
+	flow/scripts/icg_liberty.sh $< $@
+
+.PHONY: shift-libs
+shift-libs: $(SHIFT_LIBS)
+
+$(BUILD)/5_cts.odb: $(STAMPS)/shift_hold.sum $(BUILD)/5_1_cts.odb | $(SHIFT_LIBS)
 	$(call openroad_stage,flow/shift_hold.tcl,5_2_shift_hold)
 
 # Global route and repair in the functional mode, then shift hold and antennas
-$(BUILD)/6_1_grt.odb: $(STAMPS)/grt.sum $(BUILD)/5_cts.odb
+$(BUILD)/6_1_grt.odb: $(STAMPS)/grt.sum $(BUILD)/5_cts.odb | $(SHIFT_LIBS)
 	$(call openroad_stage,flow/grt.tcl,6_1_grt)
 	$(call openroad_stage,flow/grt_shift.tcl,6_1_grt_shift)
 
@@ -143,11 +154,28 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 	$(call openroad_stage,flow/route.tcl,6_route)
 
 # ECO on the routed database: the extracted timing misses and the router's
-# last violations, mended with the other wires kept; then fill, the final
-# views and extraction.
-$(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb
+# last violations, mended with the other wires kept; up to three rounds of
+# rule check and routing around the ECO's nets, and a fourth that only
+# checks; then fill, the final views and extraction.
+$(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb | $(SHIFT_LIBS)
 	$(call openroad_stage,flow/eco.tcl,7_eco)
+	@for corner in SS FF; do \
+	  ( cd $(BUILD) && FRE_ECO_CORNER=$$corner $(OPENROAD) -no_init -exit $(abspath flow/eco_shift.tcl) ) \
+	    > $(BUILD)/logs/7_eco_shift_$$corner.log 2>&1 || { tail -n 40 $(BUILD)/logs/7_eco_shift_$$corner.log; exit 1; }; \
+	  grep -E "^(eco_shift|hold scan_clk)" $(BUILD)/logs/7_eco_shift_$$corner.log; \
+	done
 	$(call openroad_stage,flow/eco_apply.tcl,7_eco_apply)
+	@for round in 1 2 3 4; do \
+	  ( cd $(BUILD) && FRE_ECO_ROUND=$$round FRE_ECO_STEP=check $(OPENROAD) -no_init -exit $(abspath flow/eco_clean.tcl) ) \
+	    > $(BUILD)/logs/7_eco_clean_$${round}_check.log 2>&1 || { tail -n 40 $(BUILD)/logs/7_eco_clean_$${round}_check.log; exit 1; }; \
+	  grep "^eco_clean: round $$round: [0-9]* boxes" $(BUILD)/logs/7_eco_clean_$${round}_check.log; \
+	  grep -qx clean $(BUILD)/7_eco_clean.status && break; \
+	  if test $$round = 4; then echo "eco_clean: left to sign-off: $$(cat $(BUILD)/7_eco_clean.status)"; break; fi; \
+	  ( cd $(BUILD) && FRE_ECO_ROUND=$$round FRE_ECO_STEP=route $(OPENROAD) -no_init -exit $(abspath flow/eco_clean.tcl) ) \
+	    > $(BUILD)/logs/7_eco_clean_$${round}_route.log 2>&1 || { tail -n 40 $(BUILD)/logs/7_eco_clean_$${round}_route.log; exit 1; }; \
+	  grep "^eco_clean: round $$round: [0-9]* nets to route" $(BUILD)/logs/7_eco_clean_$${round}_route.log; \
+	done
+	$(call openroad_stage,flow/eco_final.tcl,7_eco_final)
 
 # Picture of the final layout
 $(BUILD)/reports/7_final.png: $(BUILD)/7_final.odb

@@ -301,13 +301,30 @@ comes from ``make check-clocks``.
      - parasitics extracted from the final layout, with one rule set for
        every corner
    * - SDC
-     - ``fre_func.sdc``, ``fre_shift.sdc``
-     - the functional and shift modes
+     - ``fre_func_SS.sdc`` to ``fre_shift_FF.sdc``, one for each mode and
+       corner
+     - the functional and shift modes in hand-off form: each port delay
+       carries the clock arrival that the working constraints' mean-arrival
+       helper resolved to on the final layout at that corner, so they read
+       without anything outside the delivered files and hold for that layout
+       and corner only. ``scripts/handoff_sdc.tcl`` times both forms on the
+       final database and compares their slacks.
    * - per-lane timing report
-     - in ``build/checks/clocks``
+     - ``lane_timing/``
      - for each lane and corner, the capture skew, the insertion and the
        pin-to-D less pin-to-CK spread over its 72 capture flops, with each
-       flop's own figures
+       flop's own figures and the worst setup and hold slack against the pin
+       window
+
+Shift timing behind the clock gates: the kit's sequential libraries give
+the clock gate's CLK to GCLK arc the condition ``(ENA) + (!ENA * SE)``. With
+``scan_en`` held at 1 in shift, OpenSTA passes no clock edge through that
+arc and leaves every register behind a gate untimed, which hides shift hold
+misses at the first flop of a chain (run 13: -8.1 ps of hold read with the
+kit's files, -79.9 ps at sign-off). The flow's shift sessions, the hand-off
+comparison and sign-off read copies of those libraries without the
+condition (``flow/scripts/icg_liberty.sh``); a top that times the block
+flat in shift needs the same.
 
 The fakeram Liberty files are typical only, and the same file is read at
 every corner. Every figure that rests on them is therefore an estimate:

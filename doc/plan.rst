@@ -588,7 +588,12 @@ the early ones. A tree rooted at the die centre was tried (run 12) and was
 The SRAM clock pins hang on the same tree as the flops, each through a
 buffer of its own balanced as a branch, not on a separate macro tree, to keep
 the skew between the SRAMs and the flops that drive them, and with it the
-hold buffers at the SRAM inputs, small.
+hold buffers at the SRAM inputs, small. One branch takes useful skew: the
+link file's read clock is balanced to 30 ps ahead of the latest branch,
+within 10 ps, because its read data reach the chunk SRAMs' addresses on the
+worst setup path of run 13, where the read address had 56.6 ps to spare
+(flow/cts.tcl). The offset keeps that pin above the earliest registers, so
+the core skew figure is not widened by it.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ set build $::env(FRE_BUILD)
 set flow [file dirname [info script]]
 
 read_db $build/6_1_grt_func.odb
-source $flow/scripts/libraries.tcl
+source $flow/scripts/libraries_shift.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
 # Read first with ideal clocks, so that the router knows the clock nets; read

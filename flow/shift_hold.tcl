@@ -2,7 +2,7 @@ set build $::env(FRE_BUILD)
 set flow [file dirname [info script]]
 
 read_db $build/5_1_cts.odb
-source $flow/scripts/libraries.tcl
+source $flow/scripts/libraries_shift.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
 

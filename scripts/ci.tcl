@@ -46,6 +46,14 @@ step "scan hold proof case" "" make check-scan-hold-case
 step vt "" make check-vt FINAL_ODB=$placed SYNTH_NETLIST=$build/1_synth.v
 step "vt case" "" make check-vt-case FINAL_ODB=$placed SYNTH_NETLIST=$build/1_synth.v
 
+# SHIFT LIBRARIES
+# The copies of the sequential libraries for shift timing, and the script failing on a library
+# that holds no clock gate.
+step "shift libraries" "" make shift-libs
+file mkdir build/checks/cases
+step "shift libraries case" "^icg_liberty: no clock gate condition found" flow/scripts/icg_liberty.sh \
+    $env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/checks/cases/no_gate.lib
+
 # FLOORPLAN
 set env(FLOORPLAN_DB) $placed
 set env(FLOORPLAN_CASE) ""

@@ -8,7 +8,7 @@ proc fail {text} {
 # writes their hand-off form and reports the slacks. The hand-off role reads
 # that form alone and reports the slacks again.
 proc session {} {
-    foreach name {HANDOFF_ROLE HANDOFF_MODE HANDOFF_CORNER HANDOFF_ODB HANDOFF_SPEF HANDOFF_SDC} {
+    foreach name {HANDOFF_ROLE HANDOFF_MODE HANDOFF_CORNER HANDOFF_ODB HANDOFF_SPEF HANDOFF_SDC HANDOFF_SEQ_DIR} {
         if {![info exists ::env($name)] || $::env($name) eq ""} { fail "session: $name is not set" }
     }
     set role $::env(HANDOFF_ROLE)
@@ -19,15 +19,23 @@ proc session {} {
     set sdc $::env(HANDOFF_SDC)
 
     # LIBRARIES
-    # As in the flow, one corner only. The SRAM views are typical at every corner.
+    # As at sign-off, one corner only. The SRAM views are typical at every
+    # corner. The sequential libraries are the copies in which a clock gate
+    # passes the clock with its test enable held at 1
+    # (flow/scripts/icg_liberty.sh, HANDOFF_SEQ_DIR): with the kit's own
+    # files the registers behind gates go untimed in shift, and run 13's
+    # database read -8.1 ps of shift hold at SS where sign-off read -79.9 ps.
     set libs $::env(PLATFORM_DIR)/lib/NLDM
     read_db $odb
     suppress_message STA 1212
     foreach vt {LVT SLVT} {
         foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+                       SIMPLE_%s_%s_nldm_211120.lib.gz} {
             read_liberty $libs/asap7sc7p5t_[format $group $vt $corner]
         }
+        set seq $::env(HANDOFF_SEQ_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        if {![file exists $seq]} { fail "session: no $seq" }
+        read_liberty $seq
     }
     read_liberty $libs/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
     foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {

@@ -10,8 +10,13 @@ HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 .PHONY: views check-handoff-case
 
 # The hand-off constraints resolve the port budgets on the sign-off
-# extraction, so they need a signoff run on the same final database.
-views: $(BUILD)/7_final.gds
+# extraction, so they need a signoff run on the same final database. Their
+# sessions read the sequential libraries in which clock gates pass the clock
+# in shift, as signoff reads them (flow/scripts/icg_liberty.sh).
+HANDOFF_SEQ := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,$(BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+export HANDOFF_SEQ_DIR := $(abspath $(BUILD)/liberty)
+
+views: $(BUILD)/7_final.gds | $(HANDOFF_SEQ)
 	@mkdir -p $(VIEWS_DIR) $(BUILD)/logs
 	@for corner in SS TT FF; do \
 	  test $(HANDOFF_PARASITICS)/$$corner.spef -nt $(BUILD)/7_final.odb \
@@ -46,6 +51,6 @@ views: $(BUILD)/7_final.gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-case
 
 # The comparison must catch a hand-off delay that differs from the working one.
-check-handoff-case:
+check-handoff-case: | $(HANDOFF_SEQ)
 	@mkdir -p $(CHECKS_BUILD)/cases
 	$(call expect_failure,HANDOFF_CASE=tests/cases/handoff_late_output.tcl HANDOFF_CORNERS=SS tclsh scripts/handoff_sdc.tcl $(CHECKS_BUILD)/cases/handoff $(BUILD)/7_final.odb $(HANDOFF_PARASITICS) $(SDC_FUNC),$(CHECKS_BUILD)/cases/handoff,^FAIL func SS: the hand-off constraints give other slacks)

@@ -62,15 +62,17 @@ proc eco_timing::setup_vt_swap {rounds margin} {
     return $swapped
 }
 
-# One delay cell in front of each pin of the clock that fails hold at FF, on a
-# new net. Each round takes the pins that still fail, so a pin can get a chain
-# of cells; the setup slack of the pin must cover a cell's delay at SS
-# (setup_floor, ps). Returns pin and cell pairs in the order of insertion.
-proc eco_timing::hold_delay_cells {clock rounds margin cell setup_floor} {
+# One delay cell in front of each pin of the clock that fails hold at the
+# corner (fast unless named; empty in a session of one corner), on a new net. Each round takes the pins that still
+# fail, so a pin can get a chain of cells; the setup slack of the pin must
+# cover a cell's delay at SS (setup_floor, ps). Returns pin and cell pairs in
+# the order of insertion.
+proc eco_timing::hold_delay_cells {clock rounds margin cell setup_floor {corner fast}} {
     set inserted {}
     set left [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
-        set paths [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
+        set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        set paths [find_timing_paths -path_delay min {*}$corner_args -group_path_count 5000 -endpoint_path_count 1 \
                        -slack_max $margin -sort_by_slack]
         # Take the pins before the next query, which frees these paths.
         set pins {}
@@ -102,8 +104,8 @@ proc eco_timing::hold_delay_cells {clock rounds margin cell setup_floor} {
             lappend inserted $name $cell
             incr count
         }
-        puts [format "eco: hold round %d: %d endpoints under %.1f ps at FF, %d delay cells, worst hold now %.1f ps" \
-                  $round [llength $pins] $margin $count [worst min]]
+        puts [format "eco: hold round %d: %d endpoints of %s under %.1f ps at corner '%s', %d delay cells, worst hold now %.1f ps" \
+                  $round [llength $pins] $clock $margin $corner $count [worst min]]
         if {$count == 0} {
             break
         }

@@ -1,0 +1,195 @@
+set build $::env(FRE_BUILD)
+set flow [file dirname [info script]]
+set round $::env(FRE_ECO_ROUND)
+set step $::env(FRE_ECO_STEP)
+if {$step ni {check route}} {
+  error "eco_clean: FRE_ECO_STEP is $step, not check or route"
+}
+
+# ECO, RULE CHECK AND CLEAN-UP
+# Each round is a check session and a route session. The router's own rule
+# check (drt::check_drc) runs in a box around each net that the ECO routed,
+# and each violation that touches such a net has every one of its nets
+# routed again, with all other nets held (flow/scripts/eco_hold.tcl): both
+# nets then belong to the router, which keeps the corner spacing between them
+# that it does not keep against held wiring. The nets routed join the list
+# for the next round's check. The two steps need sessions of their own: the
+# router keeps the design that the check loaded, in which no net is held, and
+# a route after a check in one session routed every net (32 GB, 9 minutes for
+# a tenth of its first pass); and a second detailed_route in a session stops
+# with DRT-0218 on a net that the first one held.
+read_db $build/7_eco_route.odb
+source $flow/scripts/libraries.tcl
+source $flow/scripts/settings.tcl
+source $flow/scripts/eco_hold.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+
+# ROUTE AGAIN
+proc route_step {build round} {
+  set block [ord::get_db_block]
+  set eco_nets [dict create]
+  set file [open $build/7_eco_nets.txt r]
+  while {[gets $file name] >= 0} {
+    if {$name ne ""} { dict set eco_nets $name 1 }
+  }
+  close $file
+  set reroute [dict create]
+  set file [open $build/7_eco_clean_nets.txt r]
+  while {[gets $file name] >= 0} {
+    if {$name ne ""} { dict set reroute $name 1 }
+  }
+  close $file
+  if {[dict size $reroute] == 0} {
+    error "eco_clean: round $round: no net to route in 7_eco_clean_nets.txt"
+  }
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_clean: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set held [eco_hold::hold $block $reroute]
+  puts "eco_clean: round $round: [dict size $reroute] nets to route, $held nets held"
+  eco_hold::clear_access_points $block
+  detailed_route -droute_end_iter 20 -output_drc $build/reports/7_eco_clean_${round}_route.rpt -verbose 1
+  eco_hold::release
+  set file [open $build/7_eco_nets.txt a]
+  foreach name [dict keys $reroute] {
+    if {![dict exists $eco_nets $name]} {
+      puts $file $name
+    }
+  }
+  close $file
+  write_db $build/7_eco_route.odb
+}
+
+if {$step eq "route"} {
+  route_step $build $round
+  exit
+}
+
+# CHECK
+set eco_nets [dict create]
+set file [open $build/7_eco_nets.txt r]
+while {[gets $file name] >= 0} {
+  if {$name ne ""} {
+    dict set eco_nets $name 1
+  }
+}
+close $file
+set status $build/7_eco_clean.status
+file delete $status
+
+# BOXES
+# Each ECO net's terminals, 2 um around, merged where they overlap.
+set boxes {}
+foreach name [dict keys $eco_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_clean: no net $name"
+  }
+  set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  if {$x1 > $x2} {
+    error "eco_clean: net $name has no terminal"
+  }
+  set margin [expr {2 * $dbu}]
+  lappend boxes [list [expr {int($x1 - $margin)}] [expr {int($y1 - $margin)}] [expr {int($x2 + $margin)}] [expr {int($y2 + $margin)}]]
+}
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  set out {}
+  foreach box $boxes {
+    set joined 0
+    for {set i 0} {$i < [llength $out]} {incr i} {
+      set other [lindex $out $i]
+      if {[overlap $box $other]} {
+        lassign $box ax1 ay1 ax2 ay2
+        lassign $other bx1 by1 bx2 by2
+        lset out $i [list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend out $box
+    }
+  }
+  set boxes $out
+}
+
+# RULE CHECK
+set found 0
+set touching 0
+set reroute [dict create]
+set index 0
+foreach box $boxes {
+  set report $build/reports/7_eco_clean_${round}_[incr index].rpt
+  file delete $report
+  drt::check_drc -box $box -output_file $report -marker_name eco_clean_${round}_$index
+  if {![file exists $report]} {
+    error "eco_clean: the rule check wrote no report for box $box"
+  }
+  foreach violation [eco_hold::report_violations $block $report] {
+    lassign $violation type names
+    incr found
+    set ours 0
+    foreach name $names {
+      if {[dict exists $eco_nets $name]} {
+        set ours 1
+      }
+    }
+    if {!$ours} {
+      continue
+    }
+    incr touching
+    puts "eco_clean: round $round: $type between [join $names { and }]"
+    foreach name $names {
+      dict set reroute $name 1
+    }
+  }
+}
+puts [format "eco_clean: round %d: %d boxes, %d violations, %d of them on ECO nets, %d nets to route again" \
+  $round [llength $boxes] $found $touching [dict size $reroute]]
+
+if {$touching == 0} {
+  set file [open $status w]
+  puts $file clean
+  close $file
+} else {
+  set file [open $status w]
+  puts $file "found $touching"
+  close $file
+}
+set file [open $build/7_eco_clean_nets.txt w]
+foreach name [lsort [dict keys $reroute]] {
+  puts $file $name
+}
+close $file

@@ -1,0 +1,170 @@
+# Held wiring for the ECO's detailed routes (flow/eco_apply.tcl,
+# flow/eco_clean.tcl).
+#
+# Read from a database, detailed_route routes every net again: with 16 delay
+# cells it assigned tracks to 689,000 wires and stood at 33 GB a fifth of the
+# way through its first pass. So every other routed net is held as special
+# wiring, which the router takes as fixed shapes. A held net must lose its
+# guides for that time, or the router stops with DRT-0218, and its own wire is
+# detached, or the router's write-back deletes it. That write-back also ends
+# in a segmentation fault (dbITerm::setAccessPoint) while the access points of
+# the first route are in the database, so they are removed and the router
+# makes its own.
+#
+# The router does not apply the corner spacing rule between its new wires
+# and held ones: run 13's ECO left 7 such violations. flow/eco_clean.tcl
+# finds them with the router's own rule check and routes both nets again.
+
+namespace eval eco_hold {
+    variable held {}
+    variable guides
+    variable wires
+}
+
+# Holds every routed signal net whose name is not a key of the dict free.
+proc eco_hold::hold {block free} {
+    variable held
+    variable guides
+    variable wires
+    set held {}
+    set guides [dict create]
+    set wires [dict create]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set iterator [odb::new_dbWirePathItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $free [$net getName]]} {
+            continue
+        }
+        set saved {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set guides [$net getName] $saved
+        $net clearGuides
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbWirePathItr_begin $iterator $wire
+        while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+            while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[odb::dbShape_isVia $shape]} {
+                    set via [odb::dbShape_getTechVia $shape]
+                    if {$via eq "NULL"} {
+                        set via [odb::dbShape_getVia $shape]
+                    }
+                    set point [odb::dbWirePathShape_point_get $path_shape]
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                } else {
+                    set box [odb::dbShape_getBox $shape]
+                    odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                }
+            }
+        }
+        odb::dbWire_detach $wire
+        dict set wires [$net getName] $wire
+        $net setSpecial
+        lappend held $net
+    }
+    return [llength $held]
+}
+
+# Removes the access points of the last route, which the router's write-back
+# trips over.
+proc eco_hold::clear_access_points {block} {
+    set access_points [$block getAccessPoints]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach access_point $access_points {
+        odb::dbAccessPoint_destroy $access_point
+    }
+}
+
+# Gives each held net back its own wire and guides.
+proc eco_hold::release {} {
+    variable held
+    variable guides
+    variable wires
+    foreach net $held {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        odb::dbWire_attach [dict get $wires [$net getName]] $net
+        foreach saved [dict get $guides [$net getName]] {
+            lassign $saved layer via_layer x1 y1 x2 y2 congested jumper term
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $term
+        }
+    }
+    set held {}
+}
+
+# Nets named in a router or rule-check report, as {violation {net ...}} pairs.
+# A srcs token is plain or net:NAME, iterm:INST/PIN, bterm:PORT or inst:NAME;
+# special nets and instances are left out.
+proc eco_hold::report_violations {block report} {
+    set violations {}
+    set type ""
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+            continue
+        }
+        if {[regexp {^\s*srcs:(.*)$} $line -> names]} {
+            set found {}
+            # split by blanks, not as a Tcl list, so that escaped brackets stay
+            foreach token [regexp -all -inline {\S+} $names] {
+                set kind ""
+                regexp {^(net|iterm|bterm|inst|obstruction):(.*)$} $token -> kind token
+                set name [string map {\\ {}} $token]
+                set net NULL
+                switch -- $kind {
+                    iterm {
+                        foreach candidate [list $token $name] {
+                            set cut [string last / $candidate]
+                            set inst [$block findInst [string range $candidate 0 [expr {$cut - 1}]]]
+                            if {$inst ne "NULL"} {
+                                set iterm [$inst findITerm [string range $candidate [expr {$cut + 1}] end]]
+                                if {$iterm ne "NULL"} { set net [$iterm getNet] }
+                                break
+                            }
+                        }
+                    }
+                    bterm {
+                        set bterm [$block findBTerm $name]
+                        if {$bterm ne "NULL"} { set net [$bterm getNet] }
+                    }
+                    inst - obstruction {}
+                    default {
+                        # database names keep the backslashes of escaped brackets
+                        set net [$block findNet $token]
+                        if {$net eq "NULL"} {
+                            set net [$block findNet $name]
+                        }
+                        if {$net eq "NULL"} {
+                            error "eco_hold: no net $token, named in $report"
+                        }
+                    }
+                }
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend found [$net getName]
+                }
+            }
+            lappend violations [list $type [lsort -unique $found]]
+            continue
+        }
+        if {[regexp {^\s*bbox} $line] || [string trim $line] eq ""} {
+            continue
+        }
+        error "eco_hold: unparsed line in $report: $line"
+    }
+    close $file
+    return $violations
+}
