@@ -154,8 +154,8 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 	$(call openroad_stage,flow/route.tcl,6_route)
 
 # ECO on the routed database: the extracted timing misses and the router's
-# last violations, mended with the other wires kept; up to three rounds of
-# rule check and routing around the ECO's nets, and a fourth that only
+# last violations, mended with the other wires kept; up to five rounds of
+# rule check and routing around the ECO's nets, and a sixth that only
 # checks; then fill, the final views and extraction.
 $(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb | $(SHIFT_LIBS)
 	$(call openroad_stage,flow/eco.tcl,7_eco)
@@ -165,12 +165,12 @@ $(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb | $(SHIFT_LIBS)
 	  grep -E "^(eco_shift|hold scan_clk)" $(BUILD)/logs/7_eco_shift_$$corner.log; \
 	done
 	$(call openroad_stage,flow/eco_apply.tcl,7_eco_apply)
-	@for round in 1 2 3 4; do \
+	@for round in 1 2 3 4 5 6; do \
 	  ( cd $(BUILD) && FRE_ECO_ROUND=$$round FRE_ECO_STEP=check $(OPENROAD) -no_init -exit $(abspath flow/eco_clean.tcl) ) \
 	    > $(BUILD)/logs/7_eco_clean_$${round}_check.log 2>&1 || { tail -n 40 $(BUILD)/logs/7_eco_clean_$${round}_check.log; exit 1; }; \
 	  grep "^eco_clean: round $$round: [0-9]* boxes" $(BUILD)/logs/7_eco_clean_$${round}_check.log; \
 	  grep -qx clean $(BUILD)/7_eco_clean.status && break; \
-	  if test $$round = 4; then echo "eco_clean: left to sign-off: $$(cat $(BUILD)/7_eco_clean.status)"; break; fi; \
+	  if test $$round = 6; then echo "eco_clean: left to sign-off: $$(cat $(BUILD)/7_eco_clean.status)"; break; fi; \
 	  ( cd $(BUILD) && FRE_ECO_ROUND=$$round FRE_ECO_STEP=route $(OPENROAD) -no_init -exit $(abspath flow/eco_clean.tcl) ) \
 	    > $(BUILD)/logs/7_eco_clean_$${round}_route.log 2>&1 || { tail -n 40 $(BUILD)/logs/7_eco_clean_$${round}_route.log; exit 1; }; \
 	  grep "^eco_clean: round $$round: [0-9]* nets to route" $(BUILD)/logs/7_eco_clean_$${round}_route.log; \

@@ -12,8 +12,10 @@ if {$step ni {check route}} {
 # and each violation that touches such a net has every one of its nets
 # routed again, with all other nets held (flow/scripts/eco_hold.tcl): both
 # nets then belong to the router, which keeps the corner spacing between them
-# that it does not keep against held wiring. The nets routed join the list
-# for the next round's check. The two steps need sessions of their own: the
+# that it does not keep against held wiring, but a net routed again can meet
+# other held wires: on run 13's database the first round found 6 violations
+# and routed 12 nets, and the second found 3 new ones on one of those nets.
+# The next round checks around the nets routed again. The two steps need sessions of their own: the
 # router keeps the design that the check loaded, in which no net is held, and
 # a route after a check in one session routed every net (32 GB, 9 minutes for
 # a tenth of its first pass); and a second detailed_route in a session stops
@@ -76,8 +78,11 @@ if {$step eq "route"} {
 }
 
 # CHECK
+# The first round checks around every net that the ECO routed; each later
+# round only around the nets that the round before routed again, since no
+# other wire has moved.
 set eco_nets [dict create]
-set file [open $build/7_eco_nets.txt r]
+set file [open [expr {$round == 1 ? "$build/7_eco_nets.txt" : "$build/7_eco_clean_nets.txt"}] r]
 while {[gets $file name] >= 0} {
   if {$name ne ""} {
     dict set eco_nets $name 1

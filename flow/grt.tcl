@@ -30,8 +30,12 @@ stage_report 6_1_grt
 # Hold is repaired with 15 ps to spare, the gap between these estimates and
 # the extracted wires at the SRAM inputs in run 11; a margin of 30 ps put
 # 13,300 endpoints, mostly scan inputs, under repair (run 12).
+# Setup is repaired with 25 ps to spare: run 13 went from -21.6 ps on these
+# estimates to -61.3 ps on the extracted wires of its detailed route, and on
+# run 14's first estimate 197 endpoints lay within 30 ps, from the link file,
+# the writer, the context SRAM and the lane reset registers.
 fre_repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 15
 set_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
