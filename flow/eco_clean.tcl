@@ -159,10 +159,24 @@ foreach box $boxes {
   set report $build/reports/7_eco_clean_${round}_[incr index].rpt
   file delete $report
   drt::check_drc -box $box -output_file $report -marker_name eco_clean_${round}_$index
-  if {![file exists $report]} {
-    error "eco_clean: the rule check wrote no report for box $box"
+  # The report may be left out when the box holds no violation; the
+  # check's marker count tells the two apart.
+  set category [$block findMarkerCategory eco_clean_${round}_$index]
+  if {$category eq "NULL"} {
+    error "eco_clean: the rule check left no marker category for box $box"
   }
-  foreach violation [eco_hold::report_violations $block $report] {
+  set markers [$category getMarkerCount]
+  if {![file exists $report]} {
+    if {$markers > 0} {
+      error "eco_clean: the rule check found $markers markers in box $box but wrote no report"
+    }
+    continue
+  }
+  set violations [eco_hold::report_violations $block $report]
+  if {[llength $violations] != $markers} {
+    error "eco_clean: [llength $violations] violations read from $report, $markers markers counted"
+  }
+  foreach violation $violations {
     lassign $violation type names
     incr found
     set ours 0

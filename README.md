@@ -83,7 +83,7 @@ if results should survive a new checkout.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the four-state and VT checks, the floorplan check, and the expected failures of the own checks on bad inputs |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
 | `make cts`, `make grt`, `make route` | clock trees and repair, global route, detailed route |
-| `make eco` | the ECO on the routed database (`flow/eco.tcl`, `flow/eco_apply.tcl`): Vt swaps on failing setup paths, delay cells at the hold misses at FF routed with every other net held as fixed wiring, then fill, the final views and extraction |
+| `make eco` | the ECO on the routed database: Vt swaps on failing setup paths and delay cells at the functional hold misses at FF (`flow/eco.tcl`), delay cells at the shift hold misses at SS and at FF, one corner a session (`flow/eco_shift.tcl`), the cells placed and their nets routed with every other net held as fixed wiring (`flow/eco_apply.tcl`), rounds of the router's rule check around the ECO's nets with the nets of each violation routed again (`flow/eco_clean.tcl`), then fill, the final views and extraction (`flow/eco_final.tcl`) |
 | `make final` | through routing, the ECO and GDS (`build/flow/7_final.gds`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract (pin order checked against the table in `doc/interface.rst`), Liberty at SS, TT and FF (a session each), netlist, SPEF, hand-off SDC for each mode and corner (compared with the working SDC on the final database) and the per-lane timing report; it needs a signoff run on the same database |
 | `make signoff` | the GDS, then `signoff run signoff/fre.toml` and the own checks |
