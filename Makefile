@@ -74,7 +74,7 @@ $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/eco_clean.tcl flow/eco_final.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/one_corner.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,$< flow/eco_grt_cells.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/eco_clean.tcl flow/eco_final.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/one_corner.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 # SYNTHESIS
 ORFS_WORK := $(abspath $(BUILD))/orfs
@@ -158,6 +158,7 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 # rule check and routing around the ECO's nets, and a sixth that only
 # checks; then fill, the final views and extraction.
 $(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb | $(SHIFT_LIBS)
+	$(call openroad_stage,flow/eco_grt_cells.tcl,7_eco_grt_cells)
 	$(call openroad_stage,flow/eco.tcl,7_eco)
 	@for corner in SS FF; do \
 	  ( cd $(BUILD) && FRE_ECO_CORNER=$$corner $(OPENROAD) -no_init -exit $(abspath flow/eco_shift.tcl) ) \

@@ -12,6 +12,7 @@ source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
 source $flow/scripts/eco_timing.tcl
+source $flow/scripts/eco_hold.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
@@ -147,6 +148,39 @@ set setup [slack_of max]
 set hold [slack_of min]
 puts [format "eco: extracted slack at the start: setup %.1f ps, hold %.1f ps" $setup $hold]
 
+# SHIFT HOLD BUFFERS OF THE GLOBAL ROUTE
+# The shift hold repair on the global routes (flow/grt_shift.tcl) sees only
+# shift setup, with ten times the period, and in run 14 it put an HB4 of
+# 91.6 ps on the output of u_core.u_writer.queue_valid_q[0], which also
+# drives the functional paths to the chunk, link, emitter and lookup units:
+# setup read -106.1 ps on the extracted wires, after +2.6 ps on the
+# functional repair's estimate before that buffer. Every hold buffer that
+# the shift repair added (the cells named hold* that the functional global
+# route's database lacks, listed by flow/eco_grt_cells.tcl) is taken out
+# here, and flow/eco_shift.tcl mends shift hold again with delay cells in
+# front of the failing scan inputs alone, which no functional path crosses.
+set func_cells [dict create]
+set file [open $build/6_1_grt_func_cells.txt r]
+while {[gets $file name] >= 0} {
+  dict set func_cells $name 1
+}
+close $file
+if {[dict size $func_cells] == 0} {
+  error "eco: no cell read from 6_1_grt_func_cells.txt"
+}
+set unbuffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^hold[0-9]+$} $name] && ![dict exists $func_cells $name]} {
+    lappend unbuffers $name
+  }
+}
+foreach name $unbuffers {
+  eco_hold::unbuffer $name
+}
+puts [format "eco: %d shift hold buffers of the global route removed; slack now: setup %.1f ps, hold %.1f ps" \
+        [llength $unbuffers] [slack_of max] [slack_of min]]
+
 # TIMING REPAIR
 # Setup by SLVT twins on the failing paths, which change no wire. Hold by
 # delay cells in front of the pins still failing at FF, whose new and split
@@ -160,6 +194,16 @@ if {$setup < 0} {
   set swapped [eco_timing::setup_vt_swap 6 5]
 }
 puts [format "eco: %d cells to SLVT; slack now: setup %.1f ps, hold %.1f ps" $swapped [slack_of max] [slack_of min]]
+
+# Paths with no LVT cell left take larger drives (flow/scripts/eco_timing.tcl),
+# on every endpoint within 5 ps, to leave room for the new routes of the
+# resized cells' nets. Run 14 stood at -7.0 ps on one endpoint after the
+# swaps; the next drive of one cell took it to -0.6 ps.
+set upsized 0
+if {[slack_of max] < 5.0} {
+  set upsized [eco_timing::setup_upsize 4 5.0]
+}
+puts [format "eco: %d cells upsized; slack now: setup %.1f ps, hold %.1f ps" $upsized [slack_of max] [slack_of min]]
 
 # HOLD
 # One HB1xp67 gave 21 to 48 ps of hold at FF on the hole SRAM inputs and took
@@ -178,11 +222,23 @@ puts [format "eco: %d delay cells; slack now: setup %.1f ps, hold %.1f ps" [expr
 # database as it was written: extraction drops the router's patch wires
 # (run 11 lost 28,089 of them), so this session's database is not written.
 set file [open $build/7_eco_changes.tcl w]
-puts $file "# Written by flow/eco.tcl: the ECO's cell swaps and delay cells, applied by flow/eco_apply.tcl."
+puts $file "# Written by flow/eco.tcl: the ECO's removed buffers, cell swaps and delay cells, applied by flow/eco_apply.tcl."
+foreach name $unbuffers {
+  puts $file [list unbuffer $name]
+}
+# A change to the Vt twin keeps the outline and the pins (swap); any other
+# change of master is a resize, whose nets are routed again.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-    puts $file [list swap $name [[$inst getMaster] getName]]
+    set start [dict get $start_masters $name]
+    set now [[$inst getMaster] getName]
+    set twin [eco_timing::vt_twin $start]
+    if {$twin ne "NULL" && [$twin getName] eq $now} {
+      puts $file [list swap $name $now]
+    } else {
+      puts $file [list resize $name $now]
+    }
   }
 }
 foreach {pin cell} $delays {

@@ -29,21 +29,54 @@ proc delay {pin_name cell} {
   lappend ::delays $pin_name $cell
 }
 
+proc unbuffer {name} {
+  lappend ::unbuffers $name
+}
+
+proc resize {name master_name} {
+  lappend ::resizes $name $master_name
+}
+
 set swapped 0
 set delays {}
+set unbuffers {}
+set resizes {}
 source $build/7_eco_changes.tcl
 
 # The swaps go in ahead of the incremental global route: every net of a cell
 # swapped inside it counts as changed and loses its wire at -end_incremental
 # (1,424 nets for the 508 swaps of run 11).
+set changed_nets [dict create]
+foreach name $unbuffers {
+  dict set changed_nets [eco_hold::unbuffer $name 1] 1
+}
+global_route -start_incremental
+# A resized cell has other pins and may be wider: it may move in
+# legalisation, and every net on it is routed again. It is swapped inside
+# the incremental global route, as a delay cell is inserted there, so that
+# its nets get new guides; their wires go below with the other changed nets'.
+set moving [dict create]
+foreach {name master_name} $resizes {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco_apply: no instance $name or no cell $master_name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+  $inst swapMaster $master
+  dict set moving $name 1
+}
 set placed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
     lappend placed $inst
   }
 }
-set changed_nets [dict create]
-global_route -start_incremental
 foreach {pin_name cell} $delays {
   set pin [get_pins $pin_name]
   if {[llength $pin] != 1} {
@@ -57,7 +90,7 @@ foreach {pin_name cell} $delays {
   dict set changed_nets [[$iterm getNet] getName] 1
 }
 set delayed [expr {[llength $delays] / 2}]
-puts "eco_apply: $swapped cells swapped, $delayed delay cells"
+puts "eco_apply: $swapped cells swapped, [expr {[llength $resizes] / 2}] resized, [llength $unbuffers] buffers removed, $delayed delay cells"
 
 # PLACEMENT OF THE DELAY CELLS
 # Only the new cells may move, so every cell placed before stays locked.
@@ -82,14 +115,15 @@ global_route -end_incremental
 # Every other routed net is held as fixed wiring while the changed nets are
 # routed (flow/scripts/eco_hold.tcl).
 set held 0
-if {$delayed > 0} {
+set rerouted [expr {$delayed + [llength $unbuffers] + [llength $resizes]}]
+if {$rerouted > 0} {
   set held [eco_hold::hold $block $changed_nets]
 }
 puts "eco_apply: [dict size $changed_nets] nets to route, $held nets held"
 
 set report $build/reports/7_eco_route_drc.rpt
 file delete $report
-if {$delayed > 0} {
+if {$rerouted > 0} {
   eco_hold::clear_access_points $block
   detailed_route -droute_end_iter 20 -output_drc $report -verbose 1
 }

@@ -17,6 +17,7 @@ source $flow/scripts/one_corner.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
 source $flow/scripts/eco_timing.tcl
+source $flow/scripts/eco_hold.tcl
 
 proc swap {name master_name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -25,6 +26,12 @@ proc swap {name master_name} {
     error "eco_shift: no instance $name or no cell $master_name"
   }
   $inst swapMaster $master
+}
+proc resize {name master_name} {
+  swap $name $master_name
+}
+proc unbuffer {name} {
+  eco_hold::unbuffer $name
 }
 proc delay {pin_name cell} {
   set pin [get_pins $pin_name]

@@ -168,3 +168,73 @@ proc eco_hold::report_violations {block report} {
     close $file
     return $violations
 }
+
+# Removes the buffer or delay cell NAME and joins its two nets; returns the
+# joined net's name. Used for the hold buffers that the shift repair on the
+# global routes put on shared nets (flow/eco.tcl). With unwire, both nets
+# lose their wires, and the joined net takes the route guides of both, which
+# cover every pin; the join is made outside any incremental global route,
+# since inside one it stopped with GRT-0703 (no segment at a pin's
+# position), with or without the wires.
+proc eco_hold::unbuffer {name {unwire 0}} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_hold: no instance $name to remove"
+    }
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+        error "eco_hold: $name ([[$inst getMaster] getName]) is not a buffer"
+    }
+    set out_net [[lindex $outputs 0] getNet]
+    set saved {}
+    if {$unwire} {
+        foreach net [list [[lindex $inputs 0] getNet] $out_net] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+            }
+        }
+    }
+    set load NULL
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            set load $iterm
+            break
+        }
+    }
+    if {$load eq "NULL"} {
+        error "eco_hold: $name drives no instance"
+    }
+    set cells [get_cells $name]
+    if {[llength $cells] != 1} {
+        error "eco_hold: the timer finds no single cell $name"
+    }
+    remove_buffers $cells
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco_hold: $name was not removed"
+    }
+    set joined [$load getNet]
+    if {$unwire} {
+        if {[$joined getWire] ne "NULL"} {
+            odb::dbWire_destroy [$joined getWire]
+        }
+        $joined clearGuides
+        foreach item [lsort -unique $saved] {
+            lassign $item layer via_layer x1 y1 x2 y2 congested jumper term
+            set guide [odb::dbGuide_create $joined $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $term
+        }
+    }
+    return [$joined getName]
+}

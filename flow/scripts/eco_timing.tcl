@@ -112,3 +112,100 @@ proc eco_timing::hold_delay_cells {clock rounds margin cell setup_floor {corner 
     }
     return $inserted
 }
+
+# Larger drives of the same function and threshold, smallest first: the
+# cells whose names differ from master_name only in the drive (xN, xNf),
+# without the platform's barred fractional drives (xp, x1p).
+proc eco_timing::larger_drives {master_name} {
+    if {![regexp {^(.*)x([0-9]+)(f?)_(ASAP7_75t_(?:L|SL))$} $master_name -> base drive fast suffix]} {
+        return {}
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {![regexp {^(.*)x([0-9]+)(f?)_(ASAP7_75t_(?:L|SL))$} $name -> other_base other_drive other_fast other_suffix]} {
+                continue
+            }
+            if {$other_base ne $base || $other_suffix ne $suffix || $name eq $master_name} {
+                continue
+            }
+            if {$other_drive < $drive || ($other_drive == $drive && $other_fast ne "f")} {
+                continue
+            }
+            lappend found [list [expr {$other_drive + ($other_fast eq "f" ? 0.5 : 0.0)}] $name]
+        }
+    }
+    return [lmap item [lsort -real -index 0 $found] {lindex $item 1}]
+}
+
+# Upsizing on the paths that still fail after the Vt swaps: each cell of each
+# failing endpoint's worst path, the launching flop included, tries every
+# larger drive of its function and threshold and keeps the best one only
+# when that path's slack grows by more than 0.5 ps. A larger cell is wider, so
+# flow/eco_apply.tcl lets only these cells move in legalisation and routes
+# every net of theirs again. Returns the number of cells resized.
+proc eco_timing::setup_upsize {rounds margin} {
+    set resized 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                          -slack_max $margin -sort_by_slack] {
+            lappend ends [get_property $path endpoint]
+        }
+        if {![llength $ends]} {
+            break
+        }
+        set count 0
+        foreach end $ends {
+            set path [lindex [find_timing_paths -path_delay max -to $end] 0]
+            set slack [get_property $path slack]
+            if {$slack >= $margin} {
+                continue
+            }
+            set insts {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [lsearch -exact $insts $inst] >= 0} {
+                    continue
+                }
+                lappend insts $inst
+            }
+            foreach inst $insts {
+                set old [[$inst getMaster] getName]
+                set larger [larger_drives $old]
+                if {![llength $larger]} {
+                    continue
+                }
+                set best $old
+                set best_slack [expr {$slack + 0.5}]
+                foreach candidate $larger {
+                    $inst swapMaster [[ord::get_db] findMaster $candidate]
+                    set now [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] slack]
+                    if {$now > $best_slack} {
+                        set best $candidate
+                        set best_slack $now
+                    }
+                }
+                $inst swapMaster [[ord::get_db] findMaster $best]
+                if {$best ne $old} {
+                    set slack [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] slack]
+                    incr count
+                }
+            }
+        }
+        incr resized $count
+        puts [format "eco: upsize round %d: %d endpoints under %.1f ps, %d cells resized, worst setup now %.1f ps" \
+                  $round [llength $ends] $margin $count [worst max]]
+        if {$count == 0} {
+            break
+        }
+    }
+    return $resized
+}
