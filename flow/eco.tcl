@@ -195,6 +195,14 @@ if {$setup < 0} {
 }
 puts [format "eco: %d cells to SLVT; slack now: setup %.1f ps, hold %.1f ps" $swapped [slack_of max] [slack_of min]]
 
+# SLEW
+# Run 14's sign-off run found 26 to 60 pins over the kit's 320 ps slew limit
+# on the extracted wires (worst 362 ps), on the scan enable's branches to
+# the clock gates, gate enables and long flop outputs, where the repairs on
+# estimates had left them just under it. Their drivers take larger drives
+# (flow/scripts/eco_timing.tcl); a resized cell's nets are routed again.
+set slew_resized [eco_timing::slew_upsize 4 -5.0 BUFx6f_ASAP7_75t_SL slew_splits]
+
 # Paths with no LVT cell left take larger drives (flow/scripts/eco_timing.tcl),
 # on every endpoint within 5 ps, to leave room for the new routes of the
 # resized cells' nets. Run 14 stood at -7.0 ps on one endpoint after the
@@ -240,6 +248,9 @@ foreach inst [$block getInsts] {
       puts $file [list resize $name $now]
     }
   }
+}
+foreach split $slew_splits {
+  puts $file [list slew_buffer {*}$split]
 }
 foreach {pin cell} $delays {
   puts $file [list delay $pin $cell]

@@ -37,10 +37,15 @@ proc resize {name master_name} {
   lappend ::resizes $name $master_name
 }
 
+proc slew_buffer {pins cell x y} {
+  lappend ::splits [list $pins $cell $x $y]
+}
+
 set swapped 0
 set delays {}
 set unbuffers {}
 set resizes {}
+set splits {}
 source $build/7_eco_changes.tcl
 
 # The swaps go in ahead of the incremental global route: every net of a cell
@@ -89,8 +94,22 @@ foreach {pin_name cell} $delays {
     -buffer_name eco_hold -net_name eco_hold_net
   dict set changed_nets [[$iterm getNet] getName] 1
 }
+# Slew buffers in front of the far loads of a net, inside the incremental
+# global route like the delay cells.
+foreach split $splits {
+  lassign $split pins cell x y
+  set pin_list [get_pins $pins]
+  if {[llength $pin_list] != [llength $pins]} {
+    error "eco_apply: not every pin of a slew buffer was found: $pins"
+  }
+  set before [[[sta::sta_to_db_pin [lindex $pin_list 0]] getNet] getName]
+  dict set changed_nets $before 1
+  insert_buffer -buffer_cell $cell -load_pins $pin_list -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  dict set changed_nets [[[sta::sta_to_db_pin [lindex $pin_list 0]] getNet] getName] 1
+}
 set delayed [expr {[llength $delays] / 2}]
-puts "eco_apply: $swapped cells swapped, [expr {[llength $resizes] / 2}] resized, [llength $unbuffers] buffers removed, $delayed delay cells"
+puts "eco_apply: $swapped cells swapped, [expr {[llength $resizes] / 2}] resized, [llength $unbuffers] buffers removed, [llength $splits] slew buffers, $delayed delay cells"
 
 # PLACEMENT OF THE DELAY CELLS
 # Only the new cells may move, so every cell placed before stays locked.
@@ -115,7 +134,7 @@ global_route -end_incremental
 # Every other routed net is held as fixed wiring while the changed nets are
 # routed (flow/scripts/eco_hold.tcl).
 set held 0
-set rerouted [expr {$delayed + [llength $unbuffers] + [llength $resizes]}]
+set rerouted [expr {$delayed + [llength $unbuffers] + [llength $resizes] + [llength $splits]}]
 if {$rerouted > 0} {
   set held [eco_hold::hold $block $changed_nets]
 }

@@ -27,6 +27,10 @@ proc swap {name master_name} {
   }
   $inst swapMaster $master
 }
+proc slew_buffer {pins cell x y} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew_net
+}
 proc resize {name master_name} {
   swap $name $master_name
 }

@@ -209,3 +209,116 @@ proc eco_timing::setup_upsize {rounds margin} {
     }
     return $resized
 }
+
+# Pins over their slew limit at any corner, from the timer's own report:
+# {pin slack_ps} pairs. An unread line of the report is an error.
+proc eco_timing::slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    set table 0
+    foreach line [split $text \n] {
+        if {[string trim $line] eq "" || [regexp {^max slew} $line] || [regexp {^Pin\s+Limit} $line]} {
+            continue
+        }
+        if {[regexp {^-+$} [string trim $line]]} {
+            set table 1
+            continue
+        }
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+            lappend found [list $pin $slack]
+            continue
+        }
+        error "eco_timing: unread line of the slew report: $line"
+    }
+    if {[llength $found] && !$table} {
+        error "eco_timing: the slew report has no table header"
+    }
+    return $found
+}
+
+# Drivers of the nets over the slew limit take larger drives, two steps a
+# round, until no pin is over or no driver can grow. A change that leaves
+# worst setup below both floor_ps and the worst before it is taken back. A
+# driver that has no larger drive gets a buffer (split_cell) in front of its
+# loads that are over, at their centre, which takes the far end of the wire
+# off it; each such buffer is returned as {pins cell x y} in the list that
+# the variable named by splits_var holds. Returns the number of cells
+# resized.
+proc eco_timing::slew_upsize {rounds floor split_cell splits_var} {
+    upvar 1 $splits_var splits
+    set splits {}
+    set block [ord::get_db_block]
+    set resized [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set violators [slew_violators]
+        if {![llength $violators]} {
+            break
+        }
+        set drivers [dict create]
+        set over [dict create]
+        foreach item $violators {
+            set pin [get_pins -quiet [lindex $item 0]]
+            if {[llength $pin] != 1} {
+                error "eco_timing: no pin [lindex $item 0]"
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    dict set drivers [[$other getInst] getName] [$other getInst]
+                    if {$other ne $iterm} {
+                        dict lappend over [[$other getInst] getName] [get_full_name $pin]
+                    }
+                }
+            }
+        }
+        set count 0
+        dict for {name inst} $drivers {
+            set old [[$inst getMaster] getName]
+            set larger [larger_drives $old]
+            if {![llength $larger]} {
+                if {![dict exists $over $name]} {
+                    puts "eco: slew: $name ($old) has no larger drive and no load over"
+                    continue
+                }
+                set pins [lsort -unique [dict get $over $name]]
+                set sx 0.0
+                set sy 0.0
+                foreach pin_name $pins {
+                    lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] ok x y
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                }
+                set x [expr {$sx / [llength $pins] / 1000.0}]
+                set y [expr {$sy / [llength $pins] / 1000.0}]
+                insert_buffer -buffer_cell $split_cell -load_pins [get_pins $pins] -location [list $x $y] \
+                    -buffer_name eco_slew -net_name eco_slew_net
+                lappend splits [list $pins $split_cell $x $y]
+                puts [format "eco: slew: %s (%s) has no larger drive; %s in front of %d loads at (%.1f, %.1f) um" \
+                          $name $old $split_cell [llength $pins] $x $y]
+                incr count
+                continue
+            }
+            set pick [lindex $larger [expr {min(1, [llength $larger] - 1)}]]
+            set before [worst max]
+            $inst swapMaster [[ord::get_db] findMaster $pick]
+            if {[worst max] < min($before, $floor)} {
+                $inst swapMaster [[ord::get_db] findMaster $old]
+                puts "eco: slew: $name left as $old, $pick takes setup below [format %.1f $floor] ps"
+                continue
+            }
+            dict set resized $name 1
+            incr count
+        }
+        puts [format "eco: slew round %d: %d pins over, %d drivers, %d resized, worst setup now %.1f ps" \
+                  $round [llength $violators] [dict size $drivers] $count [worst max]]
+        if {$count == 0} {
+            break
+        }
+    }
+    set left [llength [slew_violators]]
+    puts "eco: slew: $left pins over the limit after [dict size $resized] cells resized and [llength $splits] buffers added"
+    return [dict size $resized]
+}
