@@ -122,3 +122,11 @@ estimate, because those views are typical only and abstract.
      - 0
      - 7 corner spacing (signoff routing); 4 M3.S.6 on 120 of 600 windows
      - 58,805 die, 14,748 cells
+   * - `14 <run14.rst>`_
+     - placement to GDS on run 13's synthesis and floorplan, ECO, whole signoff run from a clean checkout (FAIL: electrical); release 1.0
+     - +0.7
+     - 0
+     - +3.8 (FF); shift +3.8 (signoff)
+     - 0
+     - 0 (signoff routing and drc)
+     - 58,805 die, 14,573 cells

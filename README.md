@@ -8,14 +8,19 @@ through, and reassembles fragmented datagrams in a 512-chunk buffer before
 sending them to the rules engine on a valid/ready stream. It holds eleven
 SRAM macros and, at `LANE_FIFO_DEPTH` 6, about 71,000 cells before the clock tree and 90,000 after it and timing repair.
 
-![final layout, run 13](runs/run13_final.png)
+![final layout, run 14](runs/run14_final.png)
 
-The design is **not signed off**. Run 13 (layout from commit fd4fe4e, signoff on 5424cb1) took the
-block from synthesis through detailed routing, an ECO on the routed
-database, fill and GDS, and made a whole `signoff` run in both modes:
-the verdict is SIGNOFF FAIL (23 passed; failed: crossings, routing, drc,
-slack, electrical), and the own clock check misses core_clk insertion. What is closed and what is open is listed below and in
-`signoff/pending`. The run table is in [runs/README.rst](runs/README.rst).
+The design is **not signed off**. Release 1.0 is commit c5144d3 with run
+14's layout (the flow of b2340c8: placement, tree, global and detailed
+route, an ECO on the routed database, fill and GDS). Its whole `make
+signoff` from a clean checkout of c5144d3 gave **SIGNOFF FAIL** (27
+passed; failed: electrical, 26 to 60 pins 1 to 42 ps over the 320 ps slew
+limit), and the own clock check misses core_clk insertion (396.1 ps at SS
+against 350). Setup, hold in both modes, clocks, routing, DRC, LVS, IR,
+rtl, equivalence and crossings pass. What is closed and what is open is
+listed below and in `signoff/pending`. The run table is in
+[runs/README.rst](runs/README.rst); the release run is recorded in
+[runs/run14.rst](runs/run14.rst).
 
 ## RTL freeze
 
@@ -33,25 +38,26 @@ wires extracted from the final layout unless a row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk setup, func | slack >= 0 | -28.1 ps WNS, 27 endpoints, link regfile to chunk SRAM address (signoff, SS) | [run 13](runs/run13.rst) |
-| lane setup, func | slack >= 0 | met (+599.5 ps or more, flow report on extracted wires) | run 13 |
-| hold, func | slack >= 0 | met at SS, TT and FF (signoff) | run 13 |
-| hold, shift | slack >= 0 | -79.9 ps at SS, -59.2 ps at FF, from `scan_in[7]`, 5 to 6 endpoints (signoff) | run 13 |
-| core_clk skew / insertion | 80 ps / 350 ps | 69.5 / 410.8 ps SS func, 61.5 / 289.1 ps FF func (own check, extracted, SRAM clock pins included) | run 13 |
-| lane capture skew / insertion / spread | 80 / 350 / 120 ps | at most 4.1 / 225.3 / 4.0 ps SS func (own check, extracted) | run 13 |
-| lane port registers and clock-pin slew (signoff `clocks`) | 62.5 ps / 60 ps at TT | pass | run 13 |
-| SLVT share | <= 28% of cells | 17.3% (own check on the final layout) | run 13 |
-| starting utilization | 52% | 52.1% (die 295.92 x 198.72 um, 58,805 um2, goal 58,806) | run 13 |
-| static IR drop | <= 3% per rail | VDD 2.44%, VSS 2.76% (signoff) | run 13 |
-| DRC and LVS | clean | LVS clean; DRC 4 M3.S.6 markers on the deck's 120 sampled windows, at the ECO's rerouted nets | run 13 |
-| register comparison with the RTL (signoff `rtl`) | pass | pass (18,442 of 18,446 registers proved, 4 parity registers on random runs) | run 13 |
-| power | reported | see `runs/signoff.csv`, run 13 | run 13 |
+| core_clk setup, func | slack >= 0 | +0.7 ps at SS, +120.1 at TT, +165.8 at FF (signoff) | [run 14](runs/run14.rst) |
+| lane setup, func | slack >= 0 | met (+553.2 ps or more, flow report on extracted wires) | run 14 |
+| hold, func | slack >= 0 | +22.9 / +16.9 / +3.8 ps at SS / TT / FF (signoff) | run 14 |
+| hold, shift | slack >= 0 | +29.4 / +16.9 / +3.8 ps at SS / TT / FF (signoff) | run 14 |
+| core_clk skew / insertion | 80 ps / 350 ps | 64.4 / 396.1 ps SS func, 52.3 / 274.6 ps FF func (own check, extracted, SRAM clock pins included) | run 14 |
+| lane capture skew / insertion / spread | 80 / 350 / 120 ps | at most 4.2 / 222.9 / 16.4 ps SS func, 4.0 / 146.2 / 9.1 ps FF func (own check, extracted) | run 14 |
+| lane port registers and clock-pin slew (signoff `clocks`) | 62.5 ps / 60 ps at TT | pass | run 14 |
+| slew (signoff `electrical`) | 320 ps | 60 pins over at SS, 26 at TT, 35 at FF, worst 362 ps | run 14 |
+| SLVT share | <= 28% of cells | 17.1% (own check on the final layout) | run 14 |
+| starting utilization | 52% | 52.1% (die 295.92 x 198.72 um, 58,805 um2, goal 58,806) | run 14 |
+| static IR drop | <= 3% per rail | 2.76% worst rail (signoff) | run 14 |
+| DRC and LVS | clean | clean (signoff `drc`, `routing`, `lvs`) | run 14 |
+| register comparison with the RTL (signoff `rtl`) | pass | pass | run 14 |
+| power | reported | 117.6 mW at TT (signoff; `runs/signoff.csv`) | run 14 |
 | cycles per 100 beats | <= 100 | 100 | `signoff --only bench` |
 | cycles per 100 fragments | <= 200 | 184 | `signoff --only bench` |
 | reassembly latency | <= 11 cycles | 9 | `signoff --only bench` |
 | coverage, lines and branches | >= 90% | 99.5% and 99.2% | `signoff --only coverage` |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| placed cells | about 50,000 | 71,241 before the tree, 90,052 after it and repair (fill and taps aside) | run 13 |
+| placed cells | about 50,000 | 71,273 before the tree, 90,425 after it, repair and the ECO (fill and taps aside) | run 14 |
 
 ## Layout of the repository
 
@@ -83,7 +89,7 @@ if results should survive a new checkout.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the four-state and VT checks, the floorplan check, and the expected failures of the own checks on bad inputs |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
 | `make cts`, `make grt`, `make route` | clock trees and repair, global route, detailed route |
-| `make eco` | the ECO on the routed database: Vt swaps on failing setup paths and delay cells at the functional hold misses at FF (`flow/eco.tcl`), delay cells at the shift hold misses at SS and at FF, one corner a session (`flow/eco_shift.tcl`), the cells placed and their nets routed with every other net held as fixed wiring (`flow/eco_apply.tcl`), rounds of the router's rule check around the ECO's nets with the nets of each violation routed again (`flow/eco_clean.tcl`), then fill, the final views and extraction (`flow/eco_final.tcl`) |
+| `make eco` | the ECO on the routed database (`flow/eco.tcl`): the shift repair's hold buffers on shared nets removed, Vt swaps on failing setup paths, slew repair on the extracted wires, larger drives where no LVT cell is left, delay cells at the functional hold misses at FF; delay cells at the shift hold misses at SS and at FF, one corner a session (`flow/eco_shift.tcl`); the changes placed and their nets routed with every other net held as fixed wiring (`flow/eco_apply.tcl`); rounds of the router's rule check around the ECO's nets with the nets of each violation routed again (`flow/eco_clean.tcl`); then fill, the final views and extraction (`flow/eco_final.tcl`). Release 1.0's database was made before the slew repair (run 14) |
 | `make final` | through routing, the ECO and GDS (`build/flow/7_final.gds`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract (pin order checked against the table in `doc/interface.rst`), Liberty at SS, TT and FF (a session each), netlist, SPEF, hand-off SDC for each mode and corner (compared with the working SDC on the final database) and the per-lane timing report; it needs a signoff run on the same database |
 | `make signoff` | the GDS, then `signoff run signoff/fre.toml` and the own checks |
@@ -92,24 +98,17 @@ if results should survive a new checkout.
 
 ## Open items
 
-All are in `signoff/pending` with their figures and causes, and in
-[run 13](runs/run13.rst).
+Each is in `signoff/pending` with its figure and cause, and in
+[run 14](runs/run14.rst).
 
-- Setup -28.1 ps at SS: the link regfile's clock comes 64 ps after the chunk
-  SRAMs' through two balancing cells. Moving it earlier was not tried.
-- Shift hold -79.9 ps from `scan_in[7]`, and 179 to 212 pins over the slew
-  limit on the `scan_mode` and scan-input nets: placement repairs nets with
-  those inputs held by case analysis. Freeing them needs the flow again from
-  placement.
-- Seven corner-spacing routing violations and four M3.S.6 markers where the
-  ECO's 16 hold delay cells were routed against wiring held as fixed
-  shapes; the router does not apply corner spacing against held wiring.
-- Synchronizer sources renamed by the new synthesis were unlisted in the
-  whole run; with the new names in `signoff/fre.toml`, `--only crossings`
-  on the same database passes (run 13). The whole run has not been repeated.
-- core_clk insertion 410.8 ps at SS against 350 (skew 69.5 ps met), after
-  three tree designs.
-- `make views` and the release run were not made on run 13's database.
+- Slew (signoff `electrical`, release 1.0): 26 to 60 pins over the 320 ps
+  limit on run 14's extracted wires, worst 362 ps, on the scan enable's
+  branches to the clock gates, gate enables and long flop outputs. The ECO
+  now repairs slew on the extracted wires (larger drives, and a buffer in
+  front of the far loads of a BUFx24 driver); its first database is run
+  14b, whose sign-off figures are in the run record.
+- core_clk insertion 396.1 ps at SS against 350 (skew 64.4 ps met; FF
+  274.6 ps), after three tree designs (own check `check-clocks`).
 - Lone-lane rate at depth 6 (review finding R14): in the workload run lane 1
   alone sends on 75.5% of its edges when its cluster stops at the first edge
   of pause (38.4 of 50.9 Gb/s, FIGURE `lone_lane_percent`), and on 98.4%
