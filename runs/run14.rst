@@ -349,5 +349,8 @@ run's folder:
 The per-lane report's insertion counts from the lane clock port in the late
 analysis; the own clock check's lane insertion (215.0 to 222.9 ps) is the
 latest arrival over the lane's 2,164 registers.
-* ``signoff run signoff/fre.toml --release -j 6``, beside the views: not
-  finished when this record was first written; its verdict follows below.
+* ``signoff run signoff/fre.toml --release -j 6 --out
+  /var/cache/fre-run14/signoff_release``, once, beside the views, in 45
+  minutes: ``SIGNOFF FAIL fre (not signed off): 28 passed; failed:
+  electrical; not applicable: frozen, antenna, rebuilt, levels, faults``.
+  The failing items are the same six slew items as in the plain run.

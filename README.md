@@ -19,8 +19,10 @@ limit), and the own clock check misses core_clk insertion (396.1 ps at SS
 against 350). Setup, hold in both modes, clocks, routing, DRC, LVS, IR,
 rtl, equivalence and crossings pass. What is closed and what is open is
 listed below and in `signoff/pending`. The run table is in
-[runs/README.rst](runs/README.rst); the release run is recorded in
-[runs/run14.rst](runs/run14.rst).
+[runs/README.rst](runs/README.rst); the release runs are recorded in
+[runs/run14.rst](runs/run14.rst): `signoff run signoff/fre.toml --release`
+on the same checkout also gave SIGNOFF FAIL (28 passed; failed:
+electrical).
 
 ## RTL freeze
 
