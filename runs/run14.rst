@@ -354,3 +354,6 @@ latest arrival over the lane's 2,164 registers.
   minutes: ``SIGNOFF FAIL fre (not signed off): 28 passed; failed:
   electrical; not applicable: frozen, antenna, rebuilt, levels, faults``.
   The failing items are the same six slew items as in the plain run.
+
+CI: ``env HOME= CI=true bash .ci/run`` on clean clones passed 21 of 21 on
+the release commit c5144d3, on 406ae3c and on d06ecfb.
