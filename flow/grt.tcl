@@ -34,14 +34,18 @@ stage_report 6_1_grt
 # estimates to -61.3 ps on the extracted wires of its detailed route, and on
 # run 14's first estimate 197 endpoints lay within 30 ps, from the link file,
 # the writer, the context SRAM and the lane reset registers.
-# Nets are repaired to 30% below the slew limit, with the placement's 80 um
-# wire length limit. Run 14 was repaired to 10% on these estimates, and its
-# extracted wires read 5 to 49% (median 20%) more slew at the 106 pins over
-# 300 ps; the worst were long scan enable branches to clock gates' SE pins,
-# one BUFx24 driving 28 loads over 177 um of M2, M3 and M6: 247 ps here,
-# 367 ps extracted. On run 14's global routes this repair put 1,313 buffers
-# on 856 nets and left no pin over 224 ps.
-fre_repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 80
+# Nets are repaired to 35% below the slew limit (208 ps). Run 14 was
+# repaired to 10% on these estimates, and its extracted wires read 5 to 49%
+# (median 20%) more slew at the 106 pins over 300 ps; every pin that came
+# out over the limit read more than 220 ps here. The worst were long scan
+# enable branches to clock gates' SE pins, one BUFx24 driving 28 loads over
+# 177 um of M2, M3 and M6: 247 ps here, 367 ps extracted.
+# The placement's 80 um wire length limit is not applied here: with it, the
+# first run 15 put 1,352 buffers on 867 nets, and the wire buffers on
+# the path from eg_ready to a clock gate's enable left setup at -6.2 ps
+# after repair, against +2.6 ps in run 14 (the tool reports 151 um as the
+# length below which such buffers only add delay).
+fre_repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup -setup_margin 25 -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 15
