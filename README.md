@@ -107,8 +107,10 @@ Each is in `signoff/pending` with its figure and cause, and in
   limit on run 14's extracted wires, worst 362 ps, on the scan enable's
   branches to the clock gates, gate enables and long flop outputs. The ECO
   now repairs slew on the extracted wires (larger drives, and a buffer in
-  front of the far loads of a BUFx24 driver); its first database is run
-  14b, whose sign-off figures are in the run record.
+  front of the far loads of a BUFx24 driver). Its first try, run 14b, was
+  stopped in the ECO's clean-up of the rerouted nets and has no final
+  database and no sign-off figures. Run 15 repairs slew before detailed
+  routing with a larger margin.
 - core_clk insertion 396.1 ps at SS against 350 (skew 64.4 ps met; FF
   274.6 ps), after three tree designs (own check `check-clocks`).
 - Lone-lane rate at depth 6 (review finding R14): in the workload run lane 1
