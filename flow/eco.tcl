@@ -157,8 +157,13 @@ puts [format "eco: extracted slack at the start: setup %.1f ps, hold %.1f ps" $s
 # functional repair's estimate before that buffer. Every hold buffer that
 # the shift repair added (the cells named hold* that the functional global
 # route's database lacks, listed by flow/eco_grt_cells.tcl) is taken out
-# here, and flow/eco_shift.tcl mends shift hold again with delay cells in
+# here where a functional path through it has less than 10 ps of setup
+# slack, and flow/eco_shift.tcl mends shift hold again with delay cells in
 # front of the failing scan inputs alone, which no functional path crosses.
+# The others stay: in run 15 the shift repair put 155 buffers on the global
+# routes, and taking out all of them took functional hold at FF from
+# -11.5 to -32.8 ps, which three rounds of delay cells (237) brought only to
+# -8.7 ps.
 set func_cells [dict create]
 set file [open $build/6_1_grt_func_cells.txt r]
 while {[gets $file name] >= 0} {
@@ -168,18 +173,32 @@ close $file
 if {[dict size $func_cells] == 0} {
   error "eco: no cell read from 6_1_grt_func_cells.txt"
 }
+set unbuffer_floor 10.0
 set unbuffers {}
+set kept 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^hold[0-9]+$} $name] && ![dict exists $func_cells $name]} {
-    lappend unbuffers $name
+    set out [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+    if {[llength $out] != 1} {
+      error "eco: shift hold buffer $name has [llength $out] outputs"
+    }
+    set slack [get_property $out slack_max]
+    if {![string is double -strict $slack]} {
+      error "eco: no setup slack at [get_full_name $out]: $slack"
+    }
+    if {$slack < $unbuffer_floor} {
+      lappend unbuffers $name
+    } else {
+      incr kept
+    }
   }
 }
 foreach name $unbuffers {
   eco_hold::unbuffer $name
 }
-puts [format "eco: %d shift hold buffers of the global route removed; slack now: setup %.1f ps, hold %.1f ps" \
-        [llength $unbuffers] [slack_of max] [slack_of min]]
+puts [format "eco: %d shift hold buffers of the global route removed, %d kept with %.0f ps of setup slack or more; slack now: setup %.1f ps, hold %.1f ps" \
+        [llength $unbuffers] $kept $unbuffer_floor [slack_of max] [slack_of min]]
 
 # TIMING REPAIR
 # Setup by SLVT twins on the failing paths, which change no wire. Hold by
@@ -222,7 +241,9 @@ puts [format "eco: %d cells upsized; slack now: setup %.1f ps, hold %.1f ps" $up
 # that way. The lanes are left out, because their capture paths are matched
 # and met hold at FF with 3.7 ps or more.
 set hold_cell HB1xp67_ASAP7_75t_L
-set delays [eco_timing::hold_delay_cells core_clk 3 3 $hold_cell 120]
+# Up to eight rounds, so that a pin can take a chain: in run 15 three rounds
+# left -8.7 ps after 149, 50 and 38 cells.
+set delays [eco_timing::hold_delay_cells core_clk 8 3 $hold_cell 120]
 puts [format "eco: %d delay cells; slack now: setup %.1f ps, hold %.1f ps" [expr {[llength $delays] / 2}] \
         [slack_of max] [slack_of min]]
 
