@@ -130,3 +130,11 @@ estimate, because those views are typical only and abstract.
      - 0
      - 0 (signoff routing and drc)
      - 58,805 die, 14,573 cells
+   * - `15 <run15.rst>`_
+     - global route to GDS on run 14's tree, slew repaired to 35% below the limit on the global routes, ECO, signoff run (OPEN: routing, drc)
+     - +6.1
+     - 0
+     - +2.3 (FF); shift +3.4 (signoff)
+     - 0
+     - 4 corner-spacing violations, 1 M3.S.6 marker (signoff)
+     - 58,805 die, 14,650 cells
