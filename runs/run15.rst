@@ -264,7 +264,10 @@ The tree is run 14's (the clock tree stage did not run again), which read
 wires. The rise comes from this run's global and detailed routes of the
 tree's nets or from the cells that the new repair resized near them; which
 of the two was not found before the session ended, and it is in
-``signoff/pending``.
+``signoff/pending``. signoff's own figures moved the same way: its mean
+core_clk arrival at SS rose from 337.7 to 343.3 ps and its clock skew
+figure from 155.8 to 182.1 ps (``report.json`` of the two runs), while the
+lanes' arrivals stayed within 2 ps.
 
 .. list-table:: lanes, functional mode, extracted (own check)
    :header-rows: 1
