@@ -26,7 +26,6 @@ source $flow/scripts/settings.tcl
 source $flow/scripts/eco_hold.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 
 # ROUTE AGAIN
@@ -94,61 +93,7 @@ file delete $status
 
 # BOXES
 # Each ECO net's terminals, 2 um around, merged where they overlap.
-set boxes {}
-foreach name [dict keys $eco_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_clean: no net $name"
-  }
-  set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x1 [expr {min($x1, [$box xMin])}]
-    set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]
-    set y2 [expr {max($y2, [$box yMax])}]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    set x1 [expr {min($x1, [$box xMin])}]
-    set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]
-    set y2 [expr {max($y2, [$box yMax])}]
-  }
-  if {$x1 > $x2} {
-    error "eco_clean: net $name has no terminal"
-  }
-  set margin [expr {2 * $dbu}]
-  lappend boxes [list [expr {int($x1 - $margin)}] [expr {int($y1 - $margin)}] [expr {int($x2 + $margin)}] [expr {int($y2 + $margin)}]]
-}
-proc overlap {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
-}
-set merged 1
-while {$merged} {
-  set merged 0
-  set out {}
-  foreach box $boxes {
-    set joined 0
-    for {set i 0} {$i < [llength $out]} {incr i} {
-      set other [lindex $out $i]
-      if {[overlap $box $other]} {
-        lassign $box ax1 ay1 ax2 ay2
-        lassign $other bx1 by1 bx2 by2
-        lset out $i [list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
-        set joined 1
-        set merged 1
-        break
-      }
-    }
-    if {!$joined} {
-      lappend out $box
-    }
-  }
-  set boxes $out
-}
+set boxes [eco_hold::net_boxes $block [dict keys $eco_nets]]
 
 # RULE CHECK
 set found 0

@@ -238,3 +238,58 @@ proc eco_hold::unbuffer {name {unwire 0}} {
     }
     return [$joined getName]
 }
+
+# Rule-check boxes for the ECO's nets: each net's terminals, 2 um around,
+# merged where they overlap.
+proc eco_hold::net_boxes {block names} {
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_hold: no net $name"
+        }
+        set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+        if {$x1 > $x2} {
+            error "eco_hold: net $name has no terminal"
+        }
+        lappend boxes [list [expr {int($x1 - $margin)}] [expr {int($y1 - $margin)}] [expr {int($x2 + $margin)}] [expr {int($y2 + $margin)}]]
+    }
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set out {}
+        foreach box $boxes {
+            lassign $box ax1 ay1 ax2 ay2
+            set joined 0
+            for {set i 0} {$i < [llength $out]} {incr i} {
+                lassign [lindex $out $i] bx1 by1 bx2 by2
+                if {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
+                    lset out $i [list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
+                    set joined 1
+                    set merged 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend out $box
+            }
+        }
+        set boxes $out
+    }
+    return $boxes
+}
