@@ -74,7 +74,7 @@ $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call stamp,$< flow/eco_grt_cells.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/eco_clean.tcl flow/eco_final.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/one_corner.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,$< flow/eco_grt_cells.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/eco_clean.tcl flow/eco_patch.tcl flow/eco_final.tcl flow/clock_balance.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/one_corner.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 # SYNTHESIS
 ORFS_WORK := $(abspath $(BUILD))/orfs
@@ -153,10 +153,11 @@ $(BUILD)/6_1_grt.odb: $(STAMPS)/grt.sum $(BUILD)/5_cts.odb | $(SHIFT_LIBS)
 $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 	$(call openroad_stage,flow/route.tcl,6_route)
 
-# ECO on the routed database: the extracted timing misses and the router's
-# last violations, mended with the other wires kept; up to five rounds of
-# rule check and routing around the ECO's nets, and a sixth that only
-# checks; then fill, the final views and extraction.
+# ECO on the routed database: the clock balance swaps, the extracted timing
+# misses and the router's last violations, mended with the other wires kept;
+# up to five rounds of rule check and routing around the ECO's nets, and a
+# sixth that only checks; patches on the corner violations left; then fill,
+# the final views and extraction.
 $(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb | $(SHIFT_LIBS)
 	$(call openroad_stage,flow/eco_grt_cells.tcl,7_eco_grt_cells)
 	$(call openroad_stage,flow/eco.tcl,7_eco)
@@ -176,6 +177,8 @@ $(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb | $(SHIFT_LIBS)
 	    > $(BUILD)/logs/7_eco_clean_$${round}_route.log 2>&1 || { tail -n 40 $(BUILD)/logs/7_eco_clean_$${round}_route.log; exit 1; }; \
 	  grep "^eco_clean: round $$round: [0-9]* nets to route" $(BUILD)/logs/7_eco_clean_$${round}_route.log; \
 	done
+	$(call openroad_stage,flow/eco_patch.tcl,7_eco_patch)
+	@grep "^eco_patch:" $(BUILD)/logs/7_eco_patch.log
 	$(call openroad_stage,flow/eco_final.tcl,7_eco_final)
 
 # Picture of the final layout

@@ -42,6 +42,12 @@ check-vt:
 
 # Per-lane capture timing on the final extracted wires, one corner a session
 LANE_TIMING_OUT ?= $(CHECKS_BUILD)/lane_timing
+# Clock balance swaps for flow/eco.tcl, from the extracted SS timing of a
+# database without them (flow/clock_balance.tcl was written from run 15's)
+.PHONY: clock-balance
+clock-balance:
+	scripts/clock_balance.sh flow/clock_balance.tcl $(CLOCKS_ODB) $(SPEF_SS) $(SDC_FUNC) $(MACRO_LIBS)
+
 .PHONY: lane-timing
 lane-timing:
 	scripts/lane_timing.sh $(LANE_TIMING_OUT) $(CLOCKS_ODB) $(SPEF_SS) $(SPEF_TT) $(SPEF_FF) $(SDC_FUNC) $(MACRO_LIBS)
