@@ -138,3 +138,11 @@ estimate, because those views are typical only and abstract.
      - 0
      - 4 corner-spacing violations, 1 M3.S.6 marker (signoff)
      - 58,805 die, 14,650 cells
+   * - `16 <run16.rst>`_
+     - ECO again on run 15's detailed route with LVT balance cells on the early core_clk branches and corner patches after the clean-up, GDS, signoff run (PASS)
+     - +6.4
+     - 0
+     - +2.3 (FF); shift +3.4 (signoff)
+     - 0
+     - 0 (signoff routing and drc)
+     - 58,805 die, 14,650 cells

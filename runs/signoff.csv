@@ -14,8 +14,8 @@ fre,exceptions,15
 fre,hold_slack_ns,0.002303
 fre,max_delays_ns,4.25
 fre,period_ns,1
-fre,power_mw,117.701
-fre,setup_slack_ns,0.006058
+fre,power_mw,117.689
+fre,setup_slack_ns,0.00635
 fre,synth_cells,66394
 fre,timed_endpoints,79788
-fre,wire_length_um,864254
+fre,wire_length_um,864256

@@ -8,15 +8,14 @@ through, and reassembles fragmented datagrams in a 512-chunk buffer before
 sending them to the rules engine on a valid/ready stream. It holds eleven
 SRAM macros and, at `LANE_FIFO_DEPTH` 6, about 71,000 cells before the clock tree and 90,000 after it and timing repair.
 
-![final layout, run 15](runs/run15_final.png)
+![final layout, run 16](runs/run16_final.png)
 
-The design is **not signed off**. The latest layout is run 15 (the flow of
-b34cb7f): its `make signoff` on c01fc1b gave **SIGNOFF OPEN** (26 passed;
-open: routing and drc, four corner-spacing violations beside ECO nets in
-one patch of u_parse's wiring, which the ECO's clean-up did not clear).
-Slew, setup and hold in both modes at SS, TT and FF, clocks, LVS, IR, rtl,
-equivalence and crossings pass; the own clock check misses core_clk
-insertion (420.4 ps) and, new in run 15, skew (84.6 ps) at SS. See [runs/run15.rst](runs/run15.rst).
+The latest layout is run 16 (the flow of 3b5f9a4). Its `make signoff` on
+3b5f9a4 gave **SIGNOFF PASS** (28 passed). Setup and hold in both modes at
+SS, TT and FF, slew, clocks, routing, DRC, LVS, IR, rtl, equivalence and
+crossings pass. The own checks pass except core_clk insertion at SS
+(420.4 ps against 350), which is in `signoff/pending`. See
+[runs/run16.rst](runs/run16.rst).
 
 Release 1.0 is commit c5144d3 with run
 14's layout (the flow of b2340c8: placement, tree, global and detailed
@@ -48,26 +47,26 @@ wires extracted from the final layout unless a row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk setup, func | slack >= 0 | +6.1 ps at SS, +133.5 at TT, +180.5 at FF (signoff) | [run 15](runs/run15.rst) |
-| lane setup, func | slack >= 0 | met (+550.3 ps or more, flow report on extracted wires) | run 15 |
-| hold, func | slack >= 0 | +24.1 / +15.2 / +2.3 ps at SS / TT / FF (signoff) | run 15 |
-| hold, shift | slack >= 0 | +24.4 / +11.1 / +3.4 ps at SS / TT / FF (signoff) | run 15 |
-| core_clk skew / insertion | 80 ps / 350 ps | 84.6 / 420.4 ps SS func, 74.0 / 299.7 ps FF func (own check, extracted, SRAM clock pins included; run 14 with the same tree: 64.4 / 396.1 ps SS) | run 15 |
-| lane capture skew / insertion / spread | 80 / 350 / 120 ps | at most 4.2 / 220.9 / 18.3 ps SS func, 3.8 / 144.7 / 9.8 ps FF func (own check, extracted) | run 15 |
-| lane port registers and clock-pin slew (signoff `clocks`) | 62.5 ps / 60 ps at TT | pass | run 15 |
-| slew (signoff `electrical`) | 320 ps | pass: worst 292.4 / 289.5 / 293.7 ps at SS / TT / FF | run 15 |
-| SLVT share | <= 28% of cells | 17.1% (own check on the final layout) | run 15 |
-| starting utilization | 52% | 52.1% (die 295.92 x 198.72 um, 58,805 um2, goal 58,806) | run 15 |
-| static IR drop | <= 3% per rail | 2.76% worst rail (signoff) | run 15 |
-| DRC and LVS | clean | LVS clean; routing: 4 corner-spacing violations, DRC: 1 M3.S.6 marker at the same spot (signoff, in `signoff/pending`) | run 15 |
-| register comparison with the RTL (signoff `rtl`) | pass | pass | run 15 |
-| power | reported | 117.7 mW at TT (signoff; `runs/signoff.csv`) | run 15 |
+| core_clk setup, func | slack >= 0 | +6.4 ps at SS, +132.8 at TT, +179.0 at FF (signoff) | [run 16](runs/run16.rst) |
+| lane setup, func | slack >= 0 | met (+550.3 ps or more, flow report on extracted wires) | run 16 |
+| hold, func | slack >= 0 | +24.1 / +15.2 / +2.3 ps at SS / TT / FF (signoff) | run 16 |
+| hold, shift | slack >= 0 | +27.7 / +16.4 / +3.4 ps at SS / TT / FF (signoff) | run 16 |
+| core_clk skew / insertion | 80 ps / 350 ps | skew met, insertion missed: 70.1 / 420.4 ps SS func, 69.7 / 299.7 ps FF func (own check, extracted, SRAM clock pins included; in `signoff/pending`) | run 16 |
+| lane capture skew / insertion / spread | 80 / 350 / 120 ps | at most 4.2 / 220.9 / 18.3 ps SS func, 3.8 / 144.7 / 9.8 ps FF func (own check, extracted) | run 16 |
+| lane port registers and clock-pin slew (signoff `clocks`) | 62.5 ps / 60 ps at TT | pass | run 16 |
+| slew (signoff `electrical`) | 320 ps | pass: worst 292.4 / 289.5 / 293.7 ps at SS / TT / FF | run 16 |
+| SLVT share | <= 28% of cells | 17.0% (own check on the final layout) | run 16 |
+| starting utilization | 52% | 52.1% (die 295.92 x 198.72 um, 58,805 um2, goal 58,806) | run 16 |
+| static IR drop | <= 3% per rail | 2.76% worst rail (signoff) | run 16 |
+| DRC and LVS | clean | clean (signoff `routing`, `drc` and `lvs`) | run 16 |
+| register comparison with the RTL (signoff `rtl`) | pass | pass | run 16 |
+| power | reported | 117.7 mW at TT (signoff; `runs/signoff.csv`) | run 16 |
 | cycles per 100 beats | <= 100 | 100 | `signoff --only bench` |
 | cycles per 100 fragments | <= 200 | 184 | `signoff --only bench` |
 | reassembly latency | <= 11 cycles | 9 | `signoff --only bench` |
 | coverage, lines and branches | >= 90% | 99.5% and 99.2% | `signoff --only coverage` |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| placed cells | about 50,000 | 71,273 before the tree, 91,120 after it, repair and the ECO (fill and taps aside) | run 15 |
+| placed cells | about 50,000 | 71,273 before the tree, 91,119 after it, repair and the ECO (fill and taps aside) | run 16 |
 
 ## Layout of the repository
 
@@ -99,33 +98,39 @@ if results should survive a new checkout.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the four-state and VT checks, the floorplan check, and the expected failures of the own checks on bad inputs |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
 | `make cts`, `make grt`, `make route` | clock trees and repair, global route, detailed route |
-| `make eco` | the ECO on the routed database (`flow/eco.tcl`): the shift repair's hold buffers removed where they cost functional setup, Vt swaps on failing setup paths, slew repair on the extracted wires, larger drives where no LVT cell is left, delay cells at the functional hold misses at FF; delay cells at the shift hold misses at SS and at FF, one corner a session (`flow/eco_shift.tcl`); the changes placed and their nets routed with every other net held as fixed wiring (`flow/eco_apply.tcl`); rounds of the router's rule check around the ECO's nets with the nets of each violation routed again (`flow/eco_clean.tcl`); then fill, the final views and extraction (`flow/eco_final.tcl`). Release 1.0's database was made before the slew repair (run 14); since run 15 the shift repair's buffers stay unless a functional path through one has less than 10 ps of setup slack |
+| `make eco` | the ECO on the routed database (`flow/eco.tcl`): LVT balance cells on the earliest core_clk branches (`flow/clock_balance.tcl`), the shift repair's hold buffers removed where they cost functional setup, Vt swaps on failing setup paths, slew repair on the extracted wires, larger drives where no LVT cell is left, delay cells at the functional hold misses at FF; delay cells at the shift hold misses at SS and at FF, one corner a session (`flow/eco_shift.tcl`); the changes placed and their nets routed with every other net held as fixed wiring (`flow/eco_apply.tcl`); rounds of the router's rule check around the ECO's nets with the nets of each violation routed again (`flow/eco_clean.tcl`); line-end extensions on the corner-spacing violations left, each checked in a session of its own (`flow/eco_patch.tcl`); then fill, the final views and extraction (`flow/eco_final.tcl`). Release 1.0's database was made before the slew repair (run 14); since run 15 the shift repair's buffers stay unless a functional path through one has less than 10 ps of setup slack |
 | `make final` | through routing, the ECO and GDS (`build/flow/7_final.gds`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract (pin order checked against the table in `doc/interface.rst`), Liberty at SS, TT and FF (a session each), netlist, SPEF, hand-off SDC for each mode and corner (compared with the working SDC on the final database) and the per-lane timing report; it needs a signoff run on the same database |
 | `make signoff` | the GDS, then `signoff run signoff/fre.toml` and the own checks |
+| `make clock-balance` | writes `flow/clock_balance.tcl` again from a signoff run's database and SS SPEF (`scripts/clock_balance.sh`); the database must not hold the swaps yet, so it serves after a new clock tree |
 
 `.ci/run` installs what it needs and runs `make ci`.
 
 ## Open items
 
-Each is in `signoff/pending` with its figure and cause, and in
+The own check's miss is in `signoff/pending` with its figure and cause;
+the runs that closed the others are in [run 16](runs/run16.rst) and
 [run 15](runs/run15.rst).
 
-- Routing and DRC (signoff `routing` and `drc`, run 15): four
-  corner-spacing violations (three on M3, one on M4) between the ECO nets
-  `net3470` and `_056912_` and held neighbours, in one patch of u_parse's
-  data_q wiring, and one M3.S.6 marker at the same spot. The ECO's
-  clean-up (`flow/eco_clean.tcl`) went 22, 6, 14, 2, 3 and 4 violations
-  over its six rounds; three reroutes by hand on copies did not clear them
-  either. The router keeps no corner spacing against held wiring.
+- core_clk insertion 420.4 ps at SS against 350 (own check `check-clocks`,
+  run 16; FF 299.7 ps met), after three tree designs. The latest sink is
+  under the feed to trunk 3, 201 um of M4 and M5 that take 66 ps in the
+  wire, and every cell on the latest paths is SLVT. Lower insertion needs a
+  new tree and route (feeds and trunks on M6 and M7, shorter feeds to
+  trunks 1 and 3, a lower balance target), which has not been tried.
+- core_clk skew: closed in run 16 (70.1 ps at SS) by LVT balance cells on
+  the earliest branches. Run 15's new routes of the feed nets had taken it
+  from 64.4 to 84.6 ps on the same tree. The swap list in
+  `flow/clock_balance.tcl` names cells of the current tree and must be
+  written again (`make clock-balance`) after a new one.
+- Routing and DRC: closed in run 16. The ECO's clean-up still ends with
+  four corner-spacing violations on ECO nets in one dense patch of
+  u_parse's wiring, because the router keeps no corner spacing against
+  held wiring; `flow/eco_patch.tcl` mends them with 10 nm line-end
+  extensions.
 - Slew (signoff `electrical`): closed in run 15 by repairing nets on the
   global routes to 35% below the limit (worst 293.7 ps). Release 1.0
   (run 14) had 26 to 60 pins over, worst 362 ps.
-- core_clk insertion 420.4 ps and skew 84.6 ps at SS against 350 and 80
-  (own check `check-clocks`, run 15; FF 299.7 and 74.0 ps met), after three
-  tree designs. Run 15 reused run 14's tree, which read 396.1 and 64.4 ps
-  on run 14's extracted wires; the cause of the 24 ps and 20 ps rise was
-  not found in this session.
 - Lone-lane rate at depth 6 (review finding R14): in the workload run lane 1
   alone sends on 75.5% of its edges when its cluster stops at the first edge
   of pause (38.4 of 50.9 Gb/s, FIGURE `lone_lane_percent`), and on 98.4%
