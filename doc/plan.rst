@@ -595,6 +595,15 @@ worst setup path of run 13, where the read address had 56.6 ps to spare
 (flow/cts.tcl). The offset keeps that pin above the earliest registers, so
 the core skew figure is not widened by it.
 
+The balance is set on estimated wires, and the detailed routes of the long
+feed nets move whole quarters. In run 15 the feeds to trunks 1 to 3 came out
+about 10 ps later and the feed to trunk 0 6 ps earlier, on the same tree.
+The ECO therefore slows the earliest branches on the extracted wires. The
+balance cells below their branch buffers take LVT twins, which keep the
+outline and the route (flow/clock_balance.tcl, written by
+scripts/clock_balance.sh). Every tree cell is SLVT, so only the early side
+can move this way, and insertion stays set by the latest feed.
+
 .. list-table::
    :header-rows: 1
 

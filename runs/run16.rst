@@ -175,6 +175,19 @@ Sign-off run
      - 2.76%, 117.7 mW
      - 2.76%, 117.7 mW
 
+Release run
+-----------
+
+``signoff run signoff/fre.toml --release -j 14`` on ef201c9 (this record's
+first commit), with the same ``build/`` link and its own ``--out``:
+
+::
+
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS fre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The commit is tagged ``release-1.1``.
+
 Own checks of the same run
 --------------------------
 

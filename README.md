@@ -17,6 +17,10 @@ crossings pass. The own checks pass except core_clk insertion at SS
 (420.4 ps against 350), which is in `signoff/pending`. See
 [runs/run16.rst](runs/run16.rst).
 
+Release 1.1 is commit ef201c9 with run 16's layout. `signoff run
+signoff/fre.toml --release` on that checkout, with `build/` linked to the
+run's folder, gave **SIGNOFF PASS** (29 passed, the record check included).
+
 Release 1.0 is commit c5144d3 with run
 14's layout (the flow of b2340c8: placement, tree, global and detailed
 route, an ECO on the routed database, fill and GDS). Its whole `make
