@@ -150,6 +150,8 @@ the runs that closed the others are in [run 16](runs/run16.rst) and
   fix within the requirements).
 - Three mutants survive that cannot be seen at the ports (idle macro reads,
   unused free-list bits, and a parser wait that the lane FIFO's matched
-  synchronizers never exercise); `tb/README.rst` gives the reasons.
+  synchronizers never exercise); `tb/README.rst` gives the reasons. Checks
+  bound into the macro models catch the first two, but signoff does not
+  accept a bench that reaches inside the design, so they are not used.
 - The bench runs only at the built depth; depths 8 and 12 rest on the plan's
   derivation.
