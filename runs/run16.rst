@@ -3,8 +3,9 @@ Run 16: corner patches after the ECO clean-up, LVT balance cells on the early co
 
 Run 16 reuses run 15's stages up to the detailed route (their inputs did not
 change) and runs the ECO again with two changes, then fill and GDS. The ECO
-ran with ``THREADS=10``. Timing is at SS on the functional constraints
-unless a line says otherwise.
+ran with ``THREADS=10``, and the stages before it with 14, so a rebuild
+from a clean checkout matches this run only with those counts. Timing is at
+SS on the functional constraints unless a line says otherwise.
 
 Diagnosis
 ---------
