@@ -71,10 +71,10 @@ $(STAMPS)/grt.sum: $(STAMPS)/shift_hold.sum FORCE
 	$(call stamp,$< flow/grt.tcl flow/grt_shift.tcl flow/scripts/repair.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
-	$(call stamp,$< flow/route.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
+	$(call stamp,$< flow/route.tcl flow/clock_balance.tcl flow/scripts/eco_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call stamp,$< flow/eco_grt_cells.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/eco_clean.tcl flow/eco_patch.tcl flow/eco_final.tcl flow/clock_balance.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/one_corner.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,$< flow/eco_grt_cells.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/eco_clean.tcl flow/eco_patch.tcl flow/eco_final.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/one_corner.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 # SYNTHESIS
 ORFS_WORK := $(abspath $(BUILD))/orfs
@@ -153,7 +153,7 @@ $(BUILD)/6_1_grt.odb: $(STAMPS)/grt.sum $(BUILD)/5_cts.odb | $(SHIFT_LIBS)
 $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 	$(call openroad_stage,flow/route.tcl,6_route)
 
-# ECO on the routed database: the clock balance swaps, the extracted timing
+# ECO on the routed database: the extracted timing
 # misses and the router's last violations, mended with the other wires kept;
 # up to five rounds of rule check and routing around the ECO's nets, and a
 # sixth that only checks; patches on the corner violations left; then fill,

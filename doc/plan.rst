@@ -595,14 +595,25 @@ worst setup path of run 13, where the read address had 56.6 ps to spare
 (flow/cts.tcl). The offset keeps that pin above the earliest registers, so
 the core skew figure is not widened by it.
 
-The balance is set on estimated wires, and the detailed routes of the long
-feed nets move whole quarters. In run 15 the feeds to trunks 1 to 3 came out
-about 10 ps later and the feed to trunk 0 6 ps earlier, on the same tree.
-The ECO therefore slows the earliest branches on the extracted wires. The
-balance cells below their branch buffers take LVT twins, which keep the
-outline and the route (flow/clock_balance.tcl, written by
-scripts/clock_balance.sh). Every tree cell is SLVT, so only the early side
-can move this way, and insertion stays set by the latest feed.
+The balance is set on estimated wires, to the latest branch, and the
+detailed routes of the long feed nets move whole quarters. On run 16's
+extracted wires every core_clk sink lay between 350 and 420 ps at SS, while
+the same sinks without their balance cells lay between 206 and 334 ps (one
+clock gate of two registers at 366 ps): the balance cells, 86 ps a sink on
+average, made the insertion. The balance cells are therefore set again from
+the extracted wires of a routed tree (flow/clock_balance.tcl, written by
+scripts/clock_balance.sh). Each cell may take another size or Vt, or be
+removed, so that every sink moves earlier by the same amount (80 ps from run
+16), which keeps the skew between any two registers and so the timing of
+every path. The step of each setting is measured alone on the extracted
+wires, and the steps of a chain are added. A clock gate of at most four
+registers that stays late with no balance cell left loses the tree
+builder's buffers below it. Resized and removed cells change pins, so the
+changes go in on the global routes, ahead of the detailed route
+(flow/route.tcl), which then routes every net; hold is repaired there on
+the global routes as after the global route. Made on the routed database
+instead (run 17's first try), the 859 nets routed again against held
+wiring left 211 spacing violations that the ECO's clean-up could not clear.
 
 .. list-table::
    :header-rows: 1

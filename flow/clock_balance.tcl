@@ -1,62 +1,1101 @@
-# Written by scripts/clock_balance.sh from the extracted SS timing of a routed database: SL to L swaps of early core_clk balance cells, applied by flow/eco.tcl.
-swap clock_balance1073 HB4xp67_ASAP7_75t_L
-swap clock_balance639 HB4xp67_ASAP7_75t_L
-swap clock_balance783 HB4xp67_ASAP7_75t_L
-swap clock_balance640 HB4xp67_ASAP7_75t_L
-swap clock_balance638 HB4xp67_ASAP7_75t_L
-swap clock_balance1066 HB4xp67_ASAP7_75t_L
-swap clock_balance718 HB4xp67_ASAP7_75t_L
-swap clock_balance813 HB4xp67_ASAP7_75t_L
-swap clock_balance1070 HB4xp67_ASAP7_75t_L
-swap clock_balance1074 HB4xp67_ASAP7_75t_L
-swap clock_balance1067 HB4xp67_ASAP7_75t_L
-swap clock_balance1065 HB4xp67_ASAP7_75t_L
-swap clock_balance697 HB4xp67_ASAP7_75t_L
-swap clock_balance1078 HB4xp67_ASAP7_75t_L
-swap clock_balance719 HB4xp67_ASAP7_75t_L
-swap clock_balance1093 HB4xp67_ASAP7_75t_L
-swap clock_balance1075 HB4xp67_ASAP7_75t_L
-swap clock_balance1098 HB4xp67_ASAP7_75t_L
-swap clock_balance818 HB4xp67_ASAP7_75t_L
-swap clock_balance1079 HB4xp67_ASAP7_75t_L
-swap clock_balance1064 HB4xp67_ASAP7_75t_L
-swap clock_balance1077 HB4xp67_ASAP7_75t_L
-swap clock_balance1094 HB4xp67_ASAP7_75t_L
-swap clock_balance1096 HB4xp67_ASAP7_75t_L
-swap clock_balance1068 HB4xp67_ASAP7_75t_L
-swap clock_balance787 HB4xp67_ASAP7_75t_L
-swap clock_balance594 HB4xp67_ASAP7_75t_L
-swap clock_balance1076 HB4xp67_ASAP7_75t_L
-swap clock_balance788 HB4xp67_ASAP7_75t_L
-swap clock_balance817 HB4xp67_ASAP7_75t_L
-swap clock_balance600 HB4xp67_ASAP7_75t_L
-swap clock_balance1172 HB4xp67_ASAP7_75t_L
-swap clock_balance1080 HB4xp67_ASAP7_75t_L
-swap clock_balance1071 HB4xp67_ASAP7_75t_L
-swap clock_balance589 HB4xp67_ASAP7_75t_L
-swap clock_balance1171 HB4xp67_ASAP7_75t_L
-swap clock_balance1072 HB4xp67_ASAP7_75t_L
-swap clock_balance990 HB4xp67_ASAP7_75t_L
-swap clock_balance989 HB4xp67_ASAP7_75t_L
-swap clock_balance521 HB4xp67_ASAP7_75t_L
-swap clock_balance592 HB4xp67_ASAP7_75t_L
-swap clock_balance822 HB4xp67_ASAP7_75t_L
-swap clock_balance792 HB4xp67_ASAP7_75t_L
-swap clock_balance823 HB4xp67_ASAP7_75t_L
-swap clock_balance593 HB4xp67_ASAP7_75t_L
-swap clock_balance634 HB4xp67_ASAP7_75t_L
-swap clock_balance588 HB4xp67_ASAP7_75t_L
-swap clock_balance494 HB4xp67_ASAP7_75t_L
-swap clock_balance1097 HB4xp67_ASAP7_75t_L
-swap clock_balance596 HB4xp67_ASAP7_75t_L
-swap clock_balance586 HB4xp67_ASAP7_75t_L
-swap clock_balance642 HB3xp67_ASAP7_75t_L
-swap clock_balance1303 BUFx4_ASAP7_75t_L
-swap clock_balance1188 HB2xp67_ASAP7_75t_L
-swap clock_balance597 HB4xp67_ASAP7_75t_L
-swap clock_balance587 HB4xp67_ASAP7_75t_L
-swap clock_balance1069 HB4xp67_ASAP7_75t_L
-swap clock_balance671 HB3xp67_ASAP7_75t_L
-swap clock_balance598 HB4xp67_ASAP7_75t_L
-swap clock_balance912 HB4xp67_ASAP7_75t_L
-swap clock_balance947 HB4xp67_ASAP7_75t_L
+# Written by scripts/clock_balance.sh from the extracted SS timing of a routed database: core_clk balance cells set again (swap: Vt twin, resize: other size, unbuffer: removed), applied by flow/route.tcl on the global routes.
+unbuffer clock_balance1166
+swap clock_balance1556 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1622
+resize clock_balance1157 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1553
+resize clock_balance1067 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1517
+resize clock_balance1066 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1516
+resize clock_balance1065 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1515
+resize clock_balance1064 BUFx2_ASAP7_75t_SL
+resize clock_balance1063 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1514
+resize clock_balance1062 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1513
+resize clock_balance1061 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1512
+resize clock_balance1060 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1511
+unbuffer clock_balance1059
+unbuffer clock_balance1510
+unbuffer clock_balance1058
+unbuffer clock_balance1509
+resize clock_balance1156 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1552
+resize clock_balance1057 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1508
+unbuffer clock_balance1056
+unbuffer clock_balance1055
+unbuffer clock_balance1054
+unbuffer clock_balance1053
+unbuffer clock_balance1052
+unbuffer clock_balance1051
+unbuffer clock_balance1050
+unbuffer clock_balance1049
+unbuffer clock_balance1048
+unbuffer clock_balance1155
+unbuffer clock_balance1047
+unbuffer clock_balance1046
+unbuffer clock_balance1045
+unbuffer clock_balance1044
+unbuffer clock_balance1043
+unbuffer clock_balance1614
+unbuffer clock_balance1042
+unbuffer clock_balance1041
+unbuffer clock_balance1040
+unbuffer clock_balance1507
+unbuffer clock_balance1506
+unbuffer clock_balance1154
+unbuffer clock_balance1039
+unbuffer clock_balance1038
+unbuffer clock_balance1037
+unbuffer clock_balance1036
+unbuffer clock_balance1035
+unbuffer clock_balance1034
+unbuffer clock_balance1033
+unbuffer clock_balance1032
+unbuffer clock_balance1031
+unbuffer clock_balance1030
+unbuffer clock_balance1153
+unbuffer clock_balance1029
+unbuffer clock_balance1028
+unbuffer clock_balance1027
+unbuffer clock_balance1026
+unbuffer clock_balance1505
+unbuffer clock_balance1025
+unbuffer clock_balance1024
+unbuffer clock_balance1023
+unbuffer clock_balance1022
+unbuffer clock_balance1021
+unbuffer clock_balance1152
+unbuffer clock_balance1020
+resize clock_balance1504 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1613
+resize clock_balance1018 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1503
+unbuffer clock_balance1502
+unbuffer clock_balance1612
+resize clock_balance1016 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1501
+resize clock_balance1015 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1500
+resize clock_balance1014 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1499
+resize clock_balance1013 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1498
+resize clock_balance1012 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1497
+resize clock_balance1011 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1496
+unbuffer clock_balance1151
+resize clock_balance1010 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1495
+resize clock_balance1009 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1494
+resize clock_balance1008 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1493
+resize clock_balance1492 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1610
+unbuffer clock_balance1006
+resize clock_balance1005 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1491
+resize clock_balance1004 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1490
+resize clock_balance1003 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1489
+unbuffer clock_balance1002
+unbuffer clock_balance1001
+unbuffer clock_balance1150
+unbuffer clock_balance1000
+unbuffer clock_balance999
+unbuffer clock_balance998
+unbuffer clock_balance997
+unbuffer clock_balance996
+unbuffer clock_balance995
+unbuffer clock_balance994
+unbuffer clock_balance993
+unbuffer clock_balance992
+unbuffer clock_balance991
+unbuffer clock_balance1149
+resize clock_balance1488 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1609
+resize clock_balance1487 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1608
+resize clock_balance1486 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1607
+resize clock_balance987 BUFx2_ASAP7_75t_SL
+resize clock_balance1485 BUFx4_ASAP7_75t_SL
+unbuffer clock_balance986
+unbuffer clock_balance985
+unbuffer clock_balance984
+unbuffer clock_balance983
+unbuffer clock_balance982
+resize clock_balance981 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1484
+unbuffer clock_balance1148
+unbuffer clock_balance980
+resize clock_balance1483 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1606
+resize clock_balance978 BUFx2_ASAP7_75t_SL
+resize clock_balance1482 BUFx4_ASAP7_75t_SL
+unbuffer clock_balance977
+unbuffer clock_balance976
+unbuffer clock_balance975
+unbuffer clock_balance1605
+unbuffer clock_balance974
+unbuffer clock_balance973
+unbuffer clock_balance972
+unbuffer clock_balance971
+resize clock_balance1165 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1555
+resize clock_balance1147 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1551
+unbuffer clock_balance970
+unbuffer clock_balance969
+unbuffer clock_balance968
+unbuffer clock_balance967
+unbuffer clock_balance966
+unbuffer clock_balance965
+unbuffer clock_balance964
+resize clock_balance963 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1481
+resize clock_balance962 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1480
+unbuffer clock_balance961
+unbuffer clock_balance1146
+swap clock_balance1550 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1620
+unbuffer clock_balance960
+unbuffer clock_balance959
+unbuffer clock_balance958
+unbuffer clock_balance957
+unbuffer clock_balance956
+unbuffer clock_balance955
+resize clock_balance954 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1479
+resize clock_balance953 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1478
+resize clock_balance952 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1477
+resize clock_balance951 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1476
+unbuffer clock_balance1145
+resize clock_balance950 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1475
+resize clock_balance949 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1474
+resize clock_balance948 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1473
+resize clock_balance947 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1472
+resize clock_balance946 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1471
+resize clock_balance945 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1470
+resize clock_balance944 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1469
+resize clock_balance943 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1468
+resize clock_balance942 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1467
+resize clock_balance941 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1466
+resize clock_balance1144 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1549
+resize clock_balance940 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1465
+resize clock_balance939 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1464
+resize clock_balance938 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1463
+unbuffer clock_balance937
+unbuffer clock_balance1462
+resize clock_balance936 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1461
+resize clock_balance935 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1460
+resize clock_balance934 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1459
+resize clock_balance933 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1458
+resize clock_balance932 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1457
+unbuffer clock_balance931
+unbuffer clock_balance1456
+resize clock_balance1143 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1548
+unbuffer clock_balance930
+unbuffer clock_balance1455
+resize clock_balance929 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1454
+resize clock_balance928 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1453
+unbuffer clock_balance927
+unbuffer clock_balance926
+unbuffer clock_balance925
+unbuffer clock_balance924
+resize clock_balance923 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1452
+resize clock_balance922 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1451
+resize clock_balance921 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1450
+unbuffer clock_balance1142
+resize clock_balance920 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1449
+resize clock_balance919 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1448
+resize clock_balance918 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1447
+resize clock_balance917 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1446
+resize clock_balance916 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1445
+resize clock_balance915 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1444
+resize clock_balance914 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1443
+resize clock_balance913 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1442
+resize clock_balance912 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1441
+resize clock_balance911 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1440
+unbuffer clock_balance1141
+resize clock_balance910 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1439
+resize clock_balance909 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1438
+resize clock_balance908 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1437
+resize clock_balance907 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1436
+resize clock_balance906 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1435
+resize clock_balance905 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1434
+unbuffer clock_balance904
+unbuffer clock_balance1433
+resize clock_balance903 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1432
+resize clock_balance902 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1431
+resize clock_balance901 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1430
+unbuffer clock_balance1140
+unbuffer clock_balance900
+unbuffer clock_balance1429
+unbuffer clock_balance899
+unbuffer clock_balance1428
+resize clock_balance898 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1427
+resize clock_balance897 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1426
+unbuffer clock_balance896
+unbuffer clock_balance1425
+resize clock_balance895 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1424
+unbuffer clock_balance894
+unbuffer clock_balance893
+unbuffer clock_balance892
+unbuffer clock_balance891
+unbuffer clock_balance1139
+resize clock_balance890 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1423
+resize clock_balance889 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1422
+resize clock_balance888 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1421
+resize clock_balance887 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1420
+resize clock_balance886 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1419
+resize clock_balance885 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1418
+resize clock_balance884 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1417
+resize clock_balance883 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1416
+resize clock_balance882 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1415
+resize clock_balance881 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1414
+unbuffer clock_balance1138
+resize clock_balance880 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1413
+resize clock_balance879 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1412
+resize clock_balance878 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1411
+resize clock_balance877 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1410
+resize clock_balance876 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1409
+resize clock_balance875 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1408
+resize clock_balance874 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1407
+resize clock_balance873 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1406
+resize clock_balance872 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1405
+resize clock_balance871 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1404
+unbuffer clock_balance1164
+swap clock_balance1554 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1621
+unbuffer clock_balance1137
+resize clock_balance870 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1403
+resize clock_balance869 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1402
+resize clock_balance868 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1401
+resize clock_balance867 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1400
+resize clock_balance866 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1399
+resize clock_balance865 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1398
+resize clock_balance864 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1397
+resize clock_balance863 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1396
+resize clock_balance862 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1395
+resize clock_balance861 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1394
+unbuffer clock_balance1136
+resize clock_balance860 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1393
+resize clock_balance859 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1392
+resize clock_balance858 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1391
+resize clock_balance857 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1390
+resize clock_balance856 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1389
+resize clock_balance855 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1388
+resize clock_balance854 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1387
+resize clock_balance853 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1386
+resize clock_balance852 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1385
+resize clock_balance851 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1384
+unbuffer clock_balance1135
+resize clock_balance850 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1383
+resize clock_balance849 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1382
+resize clock_balance848 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1381
+resize clock_balance847 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1380
+resize clock_balance846 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1379
+resize clock_balance845 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1378
+resize clock_balance844 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1377
+resize clock_balance843 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1376
+resize clock_balance842 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1375
+resize clock_balance841 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1374
+resize clock_balance1134 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1547
+resize clock_balance840 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1373
+resize clock_balance839 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1372
+resize clock_balance838 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1371
+resize clock_balance837 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1370
+resize clock_balance836 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1369
+resize clock_balance835 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1368
+resize clock_balance834 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1367
+resize clock_balance833 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1366
+resize clock_balance832 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1365
+unbuffer clock_balance831
+unbuffer clock_balance1364
+unbuffer clock_balance1133
+unbuffer clock_balance830
+unbuffer clock_balance1363
+resize clock_balance829 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1362
+resize clock_balance828 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1361
+resize clock_balance827 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1360
+resize clock_balance826 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1359
+resize clock_balance825 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1358
+resize clock_balance824 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1357
+resize clock_balance823 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1356
+resize clock_balance822 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1355
+resize clock_balance821 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1354
+unbuffer clock_balance1132
+resize clock_balance820 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1353
+resize clock_balance819 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1352
+resize clock_balance1351 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1604
+resize clock_balance1350 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1603
+resize clock_balance816 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1349
+unbuffer clock_balance815
+unbuffer clock_balance814
+swap clock_balance1348 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1602
+resize clock_balance813 BUFx2_ASAP7_75t_SL
+resize clock_balance812 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1347
+resize clock_balance811 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1346
+unbuffer clock_balance1131
+unbuffer clock_balance810
+resize clock_balance809 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1345
+resize clock_balance808 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1344
+unbuffer clock_balance807
+unbuffer clock_balance806
+resize clock_balance805 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1343
+resize clock_balance804 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1342
+resize clock_balance803 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1341
+resize clock_balance802 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1340
+resize clock_balance801 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1339
+unbuffer clock_balance1130
+unbuffer clock_balance800
+resize clock_balance799 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1338
+unbuffer clock_balance798
+resize clock_balance797 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1337
+resize clock_balance796 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1336
+resize clock_balance795 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1335
+unbuffer clock_balance794
+resize clock_balance793 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1334
+resize clock_balance792 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1333
+resize clock_balance791 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1332
+unbuffer clock_balance1129
+resize clock_balance790 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1331
+resize clock_balance789 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1330
+resize clock_balance1329 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1601
+resize clock_balance1328 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1600
+resize clock_balance786 BUFx2_ASAP7_75t_SL
+resize clock_balance1327 BUFx4_ASAP7_75t_SL
+unbuffer clock_balance785
+unbuffer clock_balance784
+swap clock_balance1326 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1599
+resize clock_balance783 BUFx2_ASAP7_75t_SL
+resize clock_balance782 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1325
+resize clock_balance781 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1324
+unbuffer clock_balance1128
+unbuffer clock_balance780
+resize clock_balance779 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1323
+resize clock_balance778 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1322
+unbuffer clock_balance777
+unbuffer clock_balance776
+resize clock_balance775 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1321
+resize clock_balance774 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1320
+resize clock_balance773 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1319
+unbuffer clock_balance772
+unbuffer clock_balance1163
+unbuffer clock_balance1127
+resize clock_balance771 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1318
+unbuffer clock_balance770
+resize clock_balance769 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1317
+resize clock_balance768 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1316
+resize clock_balance767 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1315
+unbuffer clock_balance766
+unbuffer clock_balance765
+resize clock_balance764 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1314
+resize clock_balance763 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1313
+unbuffer clock_balance762
+unbuffer clock_balance1126
+unbuffer clock_balance761
+unbuffer clock_balance760
+unbuffer clock_balance759
+unbuffer clock_balance758
+unbuffer clock_balance757
+unbuffer clock_balance756
+unbuffer clock_balance755
+unbuffer clock_balance754
+unbuffer clock_balance753
+unbuffer clock_balance752
+unbuffer clock_balance1125
+unbuffer clock_balance751
+unbuffer clock_balance750
+unbuffer clock_balance749
+unbuffer clock_balance748
+unbuffer clock_balance747
+unbuffer clock_balance746
+unbuffer clock_balance745
+unbuffer clock_balance744
+unbuffer clock_balance743
+resize clock_balance742 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1312
+unbuffer clock_balance1124
+resize clock_balance741 BUFx4_ASAP7_75t_SL
+resize clock_balance1311 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance740
+unbuffer clock_balance739
+unbuffer clock_balance738
+unbuffer clock_balance737
+resize clock_balance736 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1310
+unbuffer clock_balance735
+unbuffer clock_balance734
+unbuffer clock_balance733
+unbuffer clock_balance732
+unbuffer clock_balance1123
+unbuffer clock_balance731
+unbuffer clock_balance730
+unbuffer clock_balance729
+unbuffer clock_balance728
+unbuffer clock_balance727
+unbuffer clock_balance726
+unbuffer clock_balance725
+unbuffer clock_balance724
+unbuffer clock_balance723
+unbuffer clock_balance722
+unbuffer clock_balance1122
+unbuffer clock_balance721
+resize clock_balance720 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1309
+unbuffer clock_balance719
+resize clock_balance718 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance717
+unbuffer clock_balance716
+unbuffer clock_balance715
+resize clock_balance714 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1307
+unbuffer clock_balance713
+unbuffer clock_balance712
+unbuffer clock_balance1121
+unbuffer clock_balance711
+unbuffer clock_balance710
+unbuffer clock_balance709
+unbuffer clock_balance708
+unbuffer clock_balance707
+unbuffer clock_balance706
+unbuffer clock_balance705
+unbuffer clock_balance704
+unbuffer clock_balance703
+unbuffer clock_balance702
+unbuffer clock_balance1120
+unbuffer clock_balance701
+unbuffer clock_balance700
+unbuffer clock_balance699
+resize clock_balance698 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1306
+unbuffer clock_balance697
+unbuffer clock_balance696
+unbuffer clock_balance695
+unbuffer clock_balance694
+unbuffer clock_balance693
+resize clock_balance692 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1304
+unbuffer clock_balance1119
+unbuffer clock_balance691
+unbuffer clock_balance690
+unbuffer clock_balance689
+unbuffer clock_balance688
+unbuffer clock_balance687
+unbuffer clock_balance686
+unbuffer clock_balance685
+unbuffer clock_balance684
+unbuffer clock_balance683
+unbuffer clock_balance682
+unbuffer clock_balance1118
+unbuffer clock_balance681
+unbuffer clock_balance680
+unbuffer clock_balance679
+unbuffer clock_balance678
+unbuffer clock_balance1162
+unbuffer clock_balance1117
+unbuffer clock_balance1116
+unbuffer clock_balance1115
+unbuffer clock_balance1114
+unbuffer clock_balance1113
+unbuffer clock_balance1546
+unbuffer clock_balance1112
+unbuffer clock_balance1619
+unbuffer clock_balance1111
+resize clock_balance1110 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1544
+resize clock_balance1109 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1543
+unbuffer clock_balance1108
+unbuffer clock_balance1161
+unbuffer clock_balance1107
+unbuffer clock_balance1106
+unbuffer clock_balance1105
+unbuffer clock_balance1104
+unbuffer clock_balance1103
+unbuffer clock_balance1102
+unbuffer clock_balance1101
+unbuffer clock_balance1100
+unbuffer clock_balance1099
+resize clock_balance1098 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1542
+unbuffer clock_balance1160
+resize clock_balance1097 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1541
+resize clock_balance1096 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1540
+unbuffer clock_balance1095
+unbuffer clock_balance1539
+resize clock_balance1094 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1538
+resize clock_balance1093 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1537
+resize clock_balance1092 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1536
+resize clock_balance1091 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1535
+unbuffer clock_balance1090
+unbuffer clock_balance1534
+unbuffer clock_balance1089
+unbuffer clock_balance1533
+unbuffer clock_balance1088
+unbuffer clock_balance1532
+unbuffer clock_balance1159
+unbuffer clock_balance1087
+swap clock_balance1531 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1618
+unbuffer clock_balance1086
+resize clock_balance1085 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1530
+unbuffer clock_balance1084
+unbuffer clock_balance1529
+resize clock_balance1083 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1528
+unbuffer clock_balance1082
+unbuffer clock_balance1617
+unbuffer clock_balance1081
+resize clock_balance1080 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1526
+resize clock_balance1079 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1525
+resize clock_balance1078 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1524
+unbuffer clock_balance1158
+resize clock_balance1077 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1523
+resize clock_balance1076 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1522
+resize clock_balance1075 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1521
+resize clock_balance1074 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1520
+resize clock_balance1073 BUFx2_ASAP7_75t_SL
+resize clock_balance1072 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1519
+resize clock_balance1071 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1616
+resize clock_balance1070 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1518
+unbuffer clock_balance1069
+resize clock_balance1068 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance494
+unbuffer clock_balance495
+swap clock_balance1202 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1581
+resize clock_balance504 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1211
+resize clock_balance594 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1256
+resize clock_balance595 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1257
+resize clock_balance596 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1258
+resize clock_balance597 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1259
+resize clock_balance598 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1260
+resize clock_balance599 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1261
+resize clock_balance600 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1262
+resize clock_balance601 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1263
+resize clock_balance602 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1264
+resize clock_balance603 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1265
+resize clock_balance505 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1212
+resize clock_balance604 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1266
+unbuffer clock_balance605
+swap clock_balance1267 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1589
+resize clock_balance606 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1268
+resize clock_balance607 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1269
+resize clock_balance608 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1270
+resize clock_balance609 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1271
+resize clock_balance610 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1272
+resize clock_balance611 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1273
+resize clock_balance612 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1274
+resize clock_balance613 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1275
+resize clock_balance506 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1213
+resize clock_balance614 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1276
+resize clock_balance615 HB1xp67_ASAP7_75t_SL
+resize clock_balance1277 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance616
+unbuffer clock_balance617
+unbuffer clock_balance618
+unbuffer clock_balance619
+unbuffer clock_balance620
+unbuffer clock_balance621
+unbuffer clock_balance622
+unbuffer clock_balance623
+resize clock_balance507 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1214
+unbuffer clock_balance624
+unbuffer clock_balance625
+unbuffer clock_balance626
+unbuffer clock_balance627
+unbuffer clock_balance628
+unbuffer clock_balance629
+unbuffer clock_balance630
+unbuffer clock_balance631
+resize clock_balance632 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1278
+resize clock_balance633 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1279
+resize clock_balance508 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1215
+unbuffer clock_balance1280
+unbuffer clock_balance635
+unbuffer clock_balance1590
+resize clock_balance636 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1282
+resize clock_balance637 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1283
+resize clock_balance638 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1591
+resize clock_balance639 BUFx2_ASAP7_75t_SL
+resize clock_balance640 BUFx2_ASAP7_75t_SL
+resize clock_balance1284 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1592
+unbuffer clock_balance642
+unbuffer clock_balance643
+resize clock_balance509 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1216
+unbuffer clock_balance644
+unbuffer clock_balance645
+unbuffer clock_balance646
+resize clock_balance647 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1285
+resize clock_balance648 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1286
+resize clock_balance649 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1287
+unbuffer clock_balance650
+resize clock_balance651 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1288
+resize clock_balance652 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1289
+resize clock_balance1290 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1593
+resize clock_balance510 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1217
+resize clock_balance654 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1291
+resize clock_balance655 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1292
+resize clock_balance1293 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1594
+resize clock_balance657 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1294
+resize clock_balance658 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1295
+unbuffer clock_balance659
+unbuffer clock_balance1595
+unbuffer clock_balance660
+unbuffer clock_balance661
+unbuffer clock_balance662
+unbuffer clock_balance663
+resize clock_balance511 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1218
+unbuffer clock_balance664
+unbuffer clock_balance1596
+unbuffer clock_balance665
+unbuffer clock_balance1597
+resize clock_balance666 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1299
+unbuffer clock_balance667
+unbuffer clock_balance1598
+unbuffer clock_balance668
+unbuffer clock_balance669
+unbuffer clock_balance670
+unbuffer clock_balance671
+unbuffer clock_balance1301
+unbuffer clock_balance1302
+resize clock_balance512 BUFx4_ASAP7_75t_SL
+unbuffer clock_balance1219
+unbuffer clock_balance1303
+unbuffer clock_balance672
+unbuffer clock_balance673
+unbuffer clock_balance674
+unbuffer clock_balance675
+unbuffer clock_balance676
+unbuffer clock_balance677
+resize clock_balance513 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1220
+unbuffer clock_balance496
+swap clock_balance1203 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1582
+resize clock_balance514 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1221
+resize clock_balance515 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1222
+resize clock_balance516 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1223
+resize clock_balance517 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1224
+resize clock_balance518 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1225
+resize clock_balance519 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1226
+resize clock_balance520 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1227
+resize clock_balance1228 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1583
+resize clock_balance522 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1229
+resize clock_balance523 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1230
+resize clock_balance497 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1204
+resize clock_balance524 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1231
+resize clock_balance525 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1232
+resize clock_balance526 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1233
+unbuffer clock_balance1234
+unbuffer clock_balance1584
+unbuffer clock_balance1235
+unbuffer clock_balance1585
+resize clock_balance1236 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1586
+resize clock_balance530 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1237
+resize clock_balance531 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1238
+resize clock_balance532 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1239
+resize clock_balance533 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1240
+resize clock_balance498 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1205
+unbuffer clock_balance534
+unbuffer clock_balance535
+unbuffer clock_balance536
+unbuffer clock_balance537
+unbuffer clock_balance538
+unbuffer clock_balance539
+unbuffer clock_balance540
+unbuffer clock_balance541
+resize clock_balance542 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1241
+unbuffer clock_balance543
+resize clock_balance499 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1206
+unbuffer clock_balance544
+unbuffer clock_balance545
+unbuffer clock_balance546
+unbuffer clock_balance1587
+unbuffer clock_balance547
+unbuffer clock_balance1588
+unbuffer clock_balance548
+unbuffer clock_balance549
+unbuffer clock_balance550
+unbuffer clock_balance551
+unbuffer clock_balance552
+unbuffer clock_balance553
+resize clock_balance500 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1207
+unbuffer clock_balance554
+unbuffer clock_balance555
+unbuffer clock_balance556
+unbuffer clock_balance557
+unbuffer clock_balance558
+unbuffer clock_balance559
+unbuffer clock_balance560
+unbuffer clock_balance561
+unbuffer clock_balance562
+unbuffer clock_balance563
+resize clock_balance501 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1208
+unbuffer clock_balance564
+unbuffer clock_balance565
+unbuffer clock_balance566
+unbuffer clock_balance567
+unbuffer clock_balance568
+unbuffer clock_balance569
+unbuffer clock_balance570
+unbuffer clock_balance571
+unbuffer clock_balance572
+unbuffer clock_balance573
+resize clock_balance502 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1209
+unbuffer clock_balance574
+unbuffer clock_balance575
+unbuffer clock_balance576
+unbuffer clock_balance577
+unbuffer clock_balance578
+unbuffer clock_balance579
+unbuffer clock_balance580
+unbuffer clock_balance581
+resize clock_balance582 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1244
+resize clock_balance583 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1245
+resize clock_balance503 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1210
+resize clock_balance584 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1246
+resize clock_balance585 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1247
+resize clock_balance586 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1248
+resize clock_balance587 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1249
+resize clock_balance588 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1250
+resize clock_balance589 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1251
+resize clock_balance590 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1252
+resize clock_balance591 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1253
+resize clock_balance592 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1254
+resize clock_balance593 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1255
+unbuffer clock_balance1188
+resize clock_balance1197 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1577
+resize clock_balance1198 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1578
+resize clock_balance1199 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1579
+unbuffer clock_balance1200
+unbuffer clock_balance1580
+resize clock_balance1189 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1573
+unbuffer clock_balance1190
+unbuffer clock_balance1191
+unbuffer clock_balance1192
+unbuffer clock_balance1193
+resize clock_balance1194 HB3xp67_ASAP7_75t_SL
+unbuffer clock_balance1574
+unbuffer clock_balance1195
+unbuffer clock_balance1624
+resize clock_balance1196 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1576
+unbuffer clock_balance1187
+unbuffer clock_balance1186
+unbuffer clock_balance1185
+unbuffer clock_balance1184
+resize clock_balance1183 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1572
+resize clock_balance1182 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1571
+resize clock_balance1181 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1570
+resize clock_balance1180 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1569
+resize clock_balance1179 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1568
+resize clock_balance1178 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1567
+resize clock_balance1177 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1566
+resize clock_balance1176 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1565
+resize clock_balance1175 HB1xp67_ASAP7_75t_L
+unbuffer clock_balance1564
+unbuffer clock_balance1174
+unbuffer clock_balance1563
+resize clock_balance1173 HB2xp67_ASAP7_75t_SL
+unbuffer clock_balance1562
+resize clock_balance1172 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1561
+resize clock_balance1171 BUFx2_ASAP7_75t_SL
+unbuffer clock_balance1560
+unbuffer clock_balance1170
+unbuffer clock_balance1559
+unbuffer clock_balance1169
+unbuffer clock_balance1168
+swap clock_balance1558 BUFx4_ASAP7_75t_L
+unbuffer clock_balance1623
+resize clock_balance1167 HB1xp67_ASAP7_75t_SL
+unbuffer clock_balance1557
+unbuffer clkbuf_0_clock_split398_gclk
+unbuffer clkbuf_1_1__f_clock_split398_gclk
+unbuffer clkbuf_1_0__f_clock_split398_gclk

@@ -16,33 +16,6 @@ source $flow/scripts/eco_hold.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# CLOCK BALANCE
-# The earliest core_clk branches take LVT balance cells (flow/clock_balance.tcl),
-# which slows them by 6 to 17 ps a cell without a new route. Run 15's new
-# routes of the feeds to trunks 1 to 3 made them 10 ps later and the feed to
-# trunk 0 6 ps earlier, and skew rose from 64.4 to 84.6 ps at SS; every tree
-# cell was SLVT already, so the late side cannot be sped up this way. The
-# swaps go in ahead of the constraints, whose port budgets follow the mean
-# clock arrival.
-set clock_swaps {}
-proc swap {name master_name} {
-  set inst [[ord::get_db_block] findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "eco: no clock balance cell $name or no cell $master_name"
-  }
-  if {[[$inst getMaster] getName] ne [regsub {_L$} $master_name _SL]} {
-    error "eco: $name is [[$inst getMaster] getName], not the SLVT twin of $master_name"
-  }
-  $inst swapMaster $master
-  lappend ::clock_swaps [list $name $master_name]
-}
-source $flow/clock_balance.tcl
-if {[llength $clock_swaps] == 0} {
-  error "eco: no swap read from flow/clock_balance.tcl"
-}
-puts "eco: [llength $clock_swaps] clock balance cells to LVT"
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_2_route.spef
@@ -281,9 +254,6 @@ set file [open $build/7_eco_changes.tcl w]
 puts $file "# Written by flow/eco.tcl: the ECO's removed buffers, cell swaps and delay cells, applied by flow/eco_apply.tcl."
 foreach name $unbuffers {
   puts $file [list unbuffer $name]
-}
-foreach item $clock_swaps {
-  puts $file [list swap {*}$item]
 }
 # A change to the Vt twin keeps the outline and the pins (swap); any other
 # change of master is a resize, whose nets are routed again.

@@ -55,6 +55,13 @@ set changed_nets [dict create]
 foreach name $unbuffers {
   dict set changed_nets [eco_hold::unbuffer $name 1] 1
 }
+# Two removed cells in a row join three nets: the net that the first removal
+# kept may be the one that the second takes away.
+foreach name [dict keys $changed_nets] {
+  if {[$block findNet $name] eq "NULL"} {
+    dict unset changed_nets $name
+  }
+}
 global_route -start_incremental
 # A resized cell has other pins and may be wider: it may move in
 # legalisation, and every net on it is routed again. It is swapped inside

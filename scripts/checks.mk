@@ -42,8 +42,9 @@ check-vt:
 
 # Per-lane capture timing on the final extracted wires, one corner a session
 LANE_TIMING_OUT ?= $(CHECKS_BUILD)/lane_timing
-# Clock balance swaps for flow/eco.tcl, from the extracted SS timing of a
-# database without them (flow/clock_balance.tcl was written from run 15's)
+# Clock balance changes for flow/eco.tcl, from the extracted SS timing of a
+# database whose tree is as the tree stage built it, up to Vt swaps
+# (flow/clock_balance.tcl was written from run 16's)
 .PHONY: clock-balance
 clock-balance:
 	scripts/clock_balance.sh flow/clock_balance.tcl $(CLOCKS_ODB) $(SPEF_SS) $(SDC_FUNC) $(MACRO_LIBS)

@@ -48,16 +48,16 @@ done
 
 # SELECTION
 cat > $work/balance.tcl <<EOF
-array set ::balance [list odb [file normalize $odb] spef [file normalize $spef] sdc [file normalize $sdc] output $work/swaps.tcl libraries [list ${libraries[*]} ${macro_libs[*]}]]
+array set ::balance [list odb [file normalize $odb] spef [file normalize $spef] sdc [file normalize $sdc] output $work/changes.tcl libraries [list ${libraries[*]} ${macro_libs[*]}]]
 source $here/clock_balance.tcl
 EOF
 started=$(date +%s)
 openroad -no_init -threads 4 -exit $work/balance.tcl > $work/balance.log 2>&1
 status=$?
 grep -E '^(FAIL|SS func)' $work/balance.log
-if [ $status -ne 0 ] || [ ! -s $work/swaps.tcl ]; then
+if [ $status -ne 0 ] || [ ! -s $work/changes.tcl ]; then
     grep -q '^FAIL' $work/balance.log || tail -15 $work/balance.log
-    give_up "the session ended without its swaps (exit $status)"
+    give_up "the session ended without its changes (exit $status)"
 fi
-mv $work/swaps.tcl "$output" || give_up "could not write $output"
-echo "$(($(wc -l < "$output") - 1)) swaps written to $output in $(($(date +%s) - started)) s"
+mv $work/changes.tcl "$output" || give_up "could not write $output"
+echo "$(($(wc -l < "$output") - 1)) changes written to $output in $(($(date +%s) - started)) s"
