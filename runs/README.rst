@@ -146,3 +146,19 @@ estimate, because those views are typical only and abstract.
      - 0
      - 0 (signoff routing and drc)
      - 58,805 die, 14,650 cells
+   * - `17a <run17.rst>`_
+     - core_clk balance cells set again in the ECO on run 16's detailed route; stopped in the third clean-up round
+     - +18.6 (ECO estimate)
+     - 0
+     - +3.1 (FF, ECO estimate)
+     - 0
+     - 211, then 155 on ECO nets (clean-up rounds 1 and 2)
+     - no final database
+   * - `17 <run17.rst>`_
+     - core_clk balance cells set again on run 16's global route, hold repair there, detailed route, ECO, GDS, signoff run (PASS); core_clk insertion 335.0 ps
+     - +5.6
+     - 0
+     - +3.0 (FF); shift +3.4 (signoff)
+     - 0
+     - 0 (signoff routing and drc)
+     - 58,805 die, 14,610 cells

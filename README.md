@@ -8,14 +8,14 @@ through, and reassembles fragmented datagrams in a 512-chunk buffer before
 sending them to the rules engine on a valid/ready stream. It holds eleven
 SRAM macros and, at `LANE_FIFO_DEPTH` 6, about 71,000 cells before the clock tree and 90,000 after it and timing repair.
 
-![final layout, run 16](runs/run16_final.png)
+![final layout, run 17](runs/run17_final.png)
 
-The latest layout is run 16 (the flow of 3b5f9a4). Its `make signoff` on
-3b5f9a4 gave **SIGNOFF PASS** (28 passed). Setup and hold in both modes at
+The latest layout is run 17 (the flow of d974292). Its `make signoff` on
+d974292 gave **SIGNOFF PASS** (28 passed). Setup and hold in both modes at
 SS, TT and FF, slew, clocks, routing, DRC, LVS, IR, rtl, equivalence and
-crossings pass. The own checks pass except core_clk insertion at SS
-(420.4 ps against 350), which is in `signoff/pending`. See
-[runs/run16.rst](runs/run16.rst).
+crossings pass, and every own check passes, core_clk insertion included
+(335.0 ps at SS against 350). `signoff/pending` is empty. See
+[runs/run17.rst](runs/run17.rst).
 
 Release 1.1 is commit ef201c9 with run 16's layout. `signoff run
 signoff/fre.toml --release` on that checkout, with `build/` linked to the
@@ -51,26 +51,26 @@ wires extracted from the final layout unless a row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk setup, func | slack >= 0 | +6.4 ps at SS, +132.8 at TT, +179.0 at FF (signoff) | [run 16](runs/run16.rst) |
-| lane setup, func | slack >= 0 | met (+550.3 ps or more, flow report on extracted wires) | run 16 |
-| hold, func | slack >= 0 | +24.1 / +15.2 / +2.3 ps at SS / TT / FF (signoff) | run 16 |
-| hold, shift | slack >= 0 | +27.7 / +16.4 / +3.4 ps at SS / TT / FF (signoff) | run 16 |
-| core_clk skew / insertion | 80 ps / 350 ps | skew met, insertion missed: 70.1 / 420.4 ps SS func, 69.7 / 299.7 ps FF func (own check, extracted, SRAM clock pins included; in `signoff/pending`) | run 16 |
-| lane capture skew / insertion / spread | 80 / 350 / 120 ps | at most 4.2 / 220.9 / 18.3 ps SS func, 3.8 / 144.7 / 9.8 ps FF func (own check, extracted) | run 16 |
-| lane port registers and clock-pin slew (signoff `clocks`) | 62.5 ps / 60 ps at TT | pass | run 16 |
-| slew (signoff `electrical`) | 320 ps | pass: worst 292.4 / 289.5 / 293.7 ps at SS / TT / FF | run 16 |
-| SLVT share | <= 28% of cells | 17.0% (own check on the final layout) | run 16 |
-| starting utilization | 52% | 52.1% (die 295.92 x 198.72 um, 58,805 um2, goal 58,806) | run 16 |
-| static IR drop | <= 3% per rail | 2.76% worst rail (signoff) | run 16 |
-| DRC and LVS | clean | clean (signoff `routing`, `drc` and `lvs`) | run 16 |
-| register comparison with the RTL (signoff `rtl`) | pass | pass | run 16 |
-| power | reported | 117.7 mW at TT (signoff; `runs/signoff.csv`) | run 16 |
+| core_clk setup, func | slack >= 0 | +5.6 ps at SS, +143.9 at TT, +188.5 at FF (signoff) | [run 17](runs/run17.rst) |
+| lane setup, func | slack >= 0 | met (+548.5 ps or more at SS over the capture flops, per-lane report on extracted wires) | run 17 |
+| hold, func | slack >= 0 | +23.3 / +16.8 / +3.0 ps at SS / TT / FF (signoff) | run 17 |
+| hold, shift | slack >= 0 | +29.2 / +17.6 / +3.4 ps at SS / TT / FF (signoff) | run 17 |
+| core_clk skew / insertion | 80 ps / 350 ps | met: 63.3 / 335.0 ps SS func, 64.0 / 252.6 ps FF func (own check, extracted, SRAM clock pins included) | run 17 |
+| lane capture skew / insertion / spread | 80 / 350 / 120 ps | at most 4.4 / 220.2 / 17.9 ps SS func, 4.2 / 145.2 / 9.9 ps FF func (own check, extracted) | run 17 |
+| lane port registers and clock-pin slew (signoff `clocks`) | 62.5 ps / 60 ps at TT | pass | run 17 |
+| slew (signoff `electrical`) | 320 ps | pass: worst 283.3 / 283.1 / 287.4 ps at SS / TT / FF | run 17 |
+| SLVT share | <= 28% of cells | 16.3% (own check on the final layout) | run 17 |
+| starting utilization | 52% | 52.1% (die 295.92 x 198.72 um, 58,805 um2, goal 58,806) | run 17 |
+| static IR drop | <= 3% per rail | 2.75% worst rail (signoff) | run 17 |
+| DRC and LVS | clean | clean (signoff `routing`, `drc` and `lvs`) | run 17 |
+| register comparison with the RTL (signoff `rtl`) | pass | pass | run 17 |
+| power | reported | 116.9 mW at TT (signoff; `runs/signoff.csv`) | run 17 |
 | cycles per 100 beats | <= 100 | 100 | `signoff --only bench` |
 | cycles per 100 fragments | <= 200 | 184 | `signoff --only bench` |
 | reassembly latency | <= 11 cycles | 9 | `signoff --only bench` |
 | coverage, lines and branches | >= 90% | 99.5% and 99.2% | `signoff --only coverage` |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| placed cells | about 50,000 | 71,273 before the tree, 91,119 after it, repair and the ECO (fill and taps aside) | run 16 |
+| placed cells | about 50,000 | 71,273 before the tree, 90,747 after it, repair and the ECO (fill and taps aside) | run 17 |
 
 ## Layout of the repository
 
@@ -112,26 +112,28 @@ if results should survive a new checkout.
 
 ## Open items
 
-The own check's miss is in `signoff/pending` with its figure and cause;
-the runs that closed the others are in [run 16](runs/run16.rst) and
-[run 15](runs/run15.rst).
+`signoff/pending` is empty: every sign-off check and own check passes on
+run 17. The runs that closed the last items are in [run 17](runs/run17.rst),
+[run 16](runs/run16.rst) and [run 15](runs/run15.rst).
 
-- core_clk insertion 420.4 ps at SS against 350 (own check `check-clocks`,
-  run 16; FF 299.7 ps met), after three tree designs. The latest sink is
-  under the feed to trunk 3, 201 um of M4 and M5 that take 66 ps in the
-  wire, and every cell on the latest paths is SLVT. Lower insertion needs a
-  new tree and route (feeds and trunks on M6 and M7, shorter feeds to
-  trunks 1 and 3, a lower balance target), which has not been tried.
-- core_clk skew: closed in run 16 (70.1 ps at SS) by LVT balance cells on
-  the earliest branches. Run 15's new routes of the feed nets had taken it
-  from 64.4 to 84.6 ps on the same tree. The swap list in
-  `flow/clock_balance.tcl` names cells of the current tree and must be
-  written again (`make clock-balance`) after a new one.
-- Routing and DRC: closed in run 16. The ECO's clean-up still ends with
-  four corner-spacing violations on ECO nets in one dense patch of
-  u_parse's wiring, because the router keeps no corner spacing against
-  held wiring; `flow/eco_patch.tcl` mends them with 10 nm line-end
-  extensions.
+- core_clk insertion: closed in run 17 (335.0 ps at SS against 350, skew
+  63.3 ps; run 16: 420.4 and 70.1 ps). Three tree designs (runs 11 to 13)
+  had left it over the limit. Run 17 keeps the tree design of runs 14 to 16 and sets its
+  balance cells again from the extracted wires of run 16's routed tree, so
+  that every sink moves 80 ps earlier (`flow/clock_balance.tcl`, applied by
+  `flow/route.tcl` ahead of the detailed route). The list names cells of
+  the tree that the tree stage builds and must be written again
+  (`make clock-balance`) from a routed database of any new tree. The
+  tree stage alone still balances to its latest branch on estimated wires.
+- The balance list is chosen at SS alone. Its shift is not uniform at FF,
+  where the route's hold repair added 429 buffers (44 um2); signoff's FF
+  hold is +3.0 ps.
+- Routing and DRC: clean in run 17 (signoff `routing` and `drc`). The
+  ECO's clean-up keeps no corner or end-of-line spacing against held
+  wiring: in run 16 `flow/eco_patch.tcl` mended four corner-spacing
+  violations with 10 nm line-end extensions, and run 17's ECO routed 15
+  nets and left none. The same clock changes made in the ECO on a routed
+  database (run 17's first try) left 211 violations and were stopped.
 - Slew (signoff `electrical`): closed in run 15 by repairing nets on the
   global routes to 35% below the limit (worst 293.7 ps). Release 1.0
   (run 14) had 26 to 60 pins over, worst 362 ps.
