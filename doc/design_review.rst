@@ -264,8 +264,9 @@ flow. Runs named ``test=NAME`` are runs of the testbench.
        168 gates at equal depth, delay cells that balance the branches, and
        SRAM clock pins on free register leaves. Gates now sit one stage
        ahead of their registers, and setup after repair came to -5 ps at
-       the tree. Core insertion stays over 350 ps (listed in
-       ``signoff/pending``).
+       the tree. Core insertion stayed over 350 ps through run 16; since
+       run 17 the balance cells are set again from the extracted wires of
+       the routed tree, and insertion is 335.0 ps at SS.
      - runs 09 and 10
    * - D5
      - The placer put all five clock muxes together near the die's centre,

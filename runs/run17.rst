@@ -163,6 +163,22 @@ Worst paths (signoff's reports):
      - 91,119, 14,650 um2
      - 90,747, 14,610 um2
 
+Release run and CI
+------------------
+
+``signoff run signoff/fre.toml --release -j 8`` on b7999d4 (this record's
+first commit), with the same ``build/`` link and its own ``--out``, took 25
+minutes:
+
+::
+
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS fre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The commit is tagged ``release-1.2``. ``.ci/run`` with an empty home folder
+on a clean clone of b7999d4 passed 21 of 21 in 12 minutes, beside the
+release run.
+
 Own checks of the same run
 --------------------------
 

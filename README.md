@@ -17,6 +17,11 @@ crossings pass, and every own check passes, core_clk insertion included
 (335.0 ps at SS against 350). `signoff/pending` is empty. See
 [runs/run17.rst](runs/run17.rst).
 
+Release 1.2 is commit b7999d4 with run 17's layout (tag `release-1.2`).
+`signoff run signoff/fre.toml --release` on that commit, with `build/`
+linked to the run's folder, gave **SIGNOFF PASS** (29 passed, the record
+check included), and CI passed on it (21 passed, 0 failed).
+
 Release 1.1 is commit ef201c9 with run 16's layout. `signoff run
 signoff/fre.toml --release` on that checkout, with `build/` linked to the
 run's folder, gave **SIGNOFF PASS** (29 passed, the record check included).
