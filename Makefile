@@ -3,6 +3,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/flow
 THREADS ?= 8
+
+# THREAD COUNTS
+# Placement, repair and routing give another layout at another thread count,
+# so each stage runs at the count that built run 17's layout. THREADS sets
+# the jobs of signoff, the views and the own checks.
+PLACE_THREADS := 8
+GRT_THREADS := 14
+ROUTE_THREADS := 14
+ECO_THREADS := 10
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
@@ -105,7 +114,7 @@ export FLOW_HOME
 
 define openroad_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	( cd $(BUILD) && time $(OPENROAD) -no_init -exit $(abspath $(1)) ) > $(BUILD)/logs/$(2).log 2>&1 \
+	( cd $(BUILD) && export FRE_THREADS=$(3) && time $(OPENROAD) -no_init -exit $(abspath $(1)) ) > $(BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/logs/$(2).log; exit 1; }
 	@grep -E "^(stage|wns|tns|util|die|cells|real)" $(BUILD)/logs/$(2).log || true
 endef
@@ -116,20 +125,20 @@ define picture
 endef
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(BUILD)/1_synth.v
-	$(call openroad_stage,flow/floorplan.tcl,2_floorplan)
+	$(call openroad_stage,flow/floorplan.tcl,2_floorplan,$(PLACE_THREADS))
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sum $(BUILD)/2_floorplan.odb
-	$(call openroad_stage,flow/pdn.tcl,3_pdn)
+	$(call openroad_stage,flow/pdn.tcl,3_pdn,$(PLACE_THREADS))
 
 $(BUILD)/4_1_gplace.odb: $(STAMPS)/gplace.sum $(BUILD)/3_pdn.odb
-	$(call openroad_stage,flow/gplace.tcl,4_1_gplace)
+	$(call openroad_stage,flow/gplace.tcl,4_1_gplace,$(PLACE_THREADS))
 
 $(BUILD)/4_place.odb: $(STAMPS)/place.sum $(BUILD)/4_1_gplace.odb
-	$(call openroad_stage,flow/place.tcl,4_place)
+	$(call openroad_stage,flow/place.tcl,4_place,$(PLACE_THREADS))
 	$(call picture,4_place)
 
 $(BUILD)/5_1_cts.odb: $(STAMPS)/cts.sum $(BUILD)/4_place.odb
-	$(call openroad_stage,flow/cts.tcl,5_1_cts)
+	$(call openroad_stage,flow/cts.tcl,5_1_cts,$(PLACE_THREADS))
 
 # Sequential libraries for the sessions that time scan shift, with the clock
 # gates' condition dropped as signoff drops it (flow/scripts/icg_liberty.sh).
@@ -143,15 +152,15 @@ $(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/scripts/icg_liberty.
 shift-libs: $(SHIFT_LIBS)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/shift_hold.sum $(BUILD)/5_1_cts.odb | $(SHIFT_LIBS)
-	$(call openroad_stage,flow/shift_hold.tcl,5_2_shift_hold)
+	$(call openroad_stage,flow/shift_hold.tcl,5_2_shift_hold,$(PLACE_THREADS))
 
 # Global route and repair in the functional mode, then shift hold and antennas
 $(BUILD)/6_1_grt.odb: $(STAMPS)/grt.sum $(BUILD)/5_cts.odb | $(SHIFT_LIBS)
-	$(call openroad_stage,flow/grt.tcl,6_1_grt)
-	$(call openroad_stage,flow/grt_shift.tcl,6_1_grt_shift)
+	$(call openroad_stage,flow/grt.tcl,6_1_grt,$(GRT_THREADS))
+	$(call openroad_stage,flow/grt_shift.tcl,6_1_grt_shift,$(GRT_THREADS))
 
 $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
-	$(call openroad_stage,flow/route.tcl,6_route)
+	$(call openroad_stage,flow/route.tcl,6_route,$(ROUTE_THREADS))
 
 # ECO on the routed database: the extracted timing
 # misses and the router's last violations, mended with the other wires kept;
@@ -159,27 +168,27 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 # sixth that only checks; patches on the corner violations left; then fill,
 # the final views and extraction.
 $(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb | $(SHIFT_LIBS)
-	$(call openroad_stage,flow/eco_grt_cells.tcl,7_eco_grt_cells)
-	$(call openroad_stage,flow/eco.tcl,7_eco)
+	$(call openroad_stage,flow/eco_grt_cells.tcl,7_eco_grt_cells,$(ECO_THREADS))
+	$(call openroad_stage,flow/eco.tcl,7_eco,$(ECO_THREADS))
 	@for corner in SS FF; do \
-	  ( cd $(BUILD) && FRE_ECO_CORNER=$$corner $(OPENROAD) -no_init -exit $(abspath flow/eco_shift.tcl) ) \
+	  ( cd $(BUILD) && FRE_THREADS=$(ECO_THREADS) FRE_ECO_CORNER=$$corner $(OPENROAD) -no_init -exit $(abspath flow/eco_shift.tcl) ) \
 	    > $(BUILD)/logs/7_eco_shift_$$corner.log 2>&1 || { tail -n 40 $(BUILD)/logs/7_eco_shift_$$corner.log; exit 1; }; \
 	  grep -E "^(eco_shift|hold scan_clk)" $(BUILD)/logs/7_eco_shift_$$corner.log; \
 	done
-	$(call openroad_stage,flow/eco_apply.tcl,7_eco_apply)
+	$(call openroad_stage,flow/eco_apply.tcl,7_eco_apply,$(ECO_THREADS))
 	@for round in 1 2 3 4 5 6; do \
-	  ( cd $(BUILD) && FRE_ECO_ROUND=$$round FRE_ECO_STEP=check $(OPENROAD) -no_init -exit $(abspath flow/eco_clean.tcl) ) \
+	  ( cd $(BUILD) && FRE_THREADS=$(ECO_THREADS) FRE_ECO_ROUND=$$round FRE_ECO_STEP=check $(OPENROAD) -no_init -exit $(abspath flow/eco_clean.tcl) ) \
 	    > $(BUILD)/logs/7_eco_clean_$${round}_check.log 2>&1 || { tail -n 40 $(BUILD)/logs/7_eco_clean_$${round}_check.log; exit 1; }; \
 	  grep "^eco_clean: round $$round: [0-9]* boxes" $(BUILD)/logs/7_eco_clean_$${round}_check.log; \
 	  grep -qx clean $(BUILD)/7_eco_clean.status && break; \
 	  if test $$round = 6; then echo "eco_clean: left to sign-off: $$(cat $(BUILD)/7_eco_clean.status)"; break; fi; \
-	  ( cd $(BUILD) && FRE_ECO_ROUND=$$round FRE_ECO_STEP=route $(OPENROAD) -no_init -exit $(abspath flow/eco_clean.tcl) ) \
+	  ( cd $(BUILD) && FRE_THREADS=$(ECO_THREADS) FRE_ECO_ROUND=$$round FRE_ECO_STEP=route $(OPENROAD) -no_init -exit $(abspath flow/eco_clean.tcl) ) \
 	    > $(BUILD)/logs/7_eco_clean_$${round}_route.log 2>&1 || { tail -n 40 $(BUILD)/logs/7_eco_clean_$${round}_route.log; exit 1; }; \
 	  grep "^eco_clean: round $$round: [0-9]* nets to route" $(BUILD)/logs/7_eco_clean_$${round}_route.log; \
 	done
-	$(call openroad_stage,flow/eco_patch.tcl,7_eco_patch)
+	$(call openroad_stage,flow/eco_patch.tcl,7_eco_patch,$(ECO_THREADS))
 	@grep "^eco_patch:" $(BUILD)/logs/7_eco_patch.log
-	$(call openroad_stage,flow/eco_final.tcl,7_eco_final)
+	$(call openroad_stage,flow/eco_final.tcl,7_eco_final,$(ECO_THREADS))
 
 # Picture of the final layout
 $(BUILD)/reports/7_final.png: $(BUILD)/7_final.odb

@@ -113,6 +113,11 @@ if results should survive a new checkout.
 | `make signoff` | the GDS, then `signoff run signoff/fre.toml` and the own checks |
 | `make clock-balance` | writes `flow/clock_balance.tcl` again from a signoff run's database and SS SPEF (`scripts/clock_balance.sh`): a size, Vt or removal for each balance cell, chosen from steps measured one cell at a time on the extracted wires; the database's tree must be as the tree stage built it, up to Vt swaps (the list in the repository was written from run 16's) |
 
+Each stage runs at a thread count fixed in the `Makefile` (8 to the shift
+hold repair, 14 for global and detailed route, 10 for the ECO), because the
+placer, the repair and the router give another layout at another count.
+`THREADS` (default 8) sets the jobs of signoff, the views and the own checks.
+
 `.ci/run` installs what it needs and runs `make ci`.
 
 ## Open items
