@@ -225,9 +225,11 @@ between tracks. The frozen die holds 96 strips (``flow/floorplan.tcl``,
 M7 RESERVATION). The block's own M7 wires and its M7 power straps lie only
 between the strips. M8 and M9 carry only the block's power.
 
-The abstract does not show the strips yet. ``make views`` writes it with one
-obstruction over the whole block on every layer from M1 to M9, so the chip
-must take the strips from this note until the abstract leaves them open.
+The abstract leaves the strips open. It obstructs the whole block on every
+layer from M1 to M9 except M7, where it obstructs only the space between the
+strips. ``make views`` checks the final GDS against it, so that no M7 shape
+of the block lies in a strip or outside the abstract's M7 obstruction
+(``scripts/check_abstract_m7.py``).
 
 Power
 -----
@@ -264,14 +266,16 @@ share, since the drop in the chip's grid from the bumps to these pins adds to
 it. A chip whose bumps do not fall on these sites must run the block's drop
 again with its own feed points.
 
-IR figure: see README targets table
+The drop measured on the final layout is given in the README's targets
+table.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final layout into ``build/views``,
 with one OpenROAD session for each Liberty corner. The per-lane timing report
-comes from ``make check-clocks``.
+comes from ``make lane-timing`` (``scripts/lane_timing.sh``), on the
+parasitics of the signoff run.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +291,8 @@ comes from ``make check-clocks``.
      - ``fre.lef``
      - outline, signal pins in the order of the pin-order table of
        ``doc/interface.rst``, the M9 supply straps as ``VDD`` and ``VSS``
-       pins, and one obstruction over the block on M1 to M9
+       pins, and an obstruction over the block on M1 to M9 that leaves the
+       reserved M7 strips open
    * - Liberty
      - ``fre_SS.lib``, ``fre_TT.lib``, ``fre_FF.lib``
      - timing model of the block in functional mode, written from the final
@@ -334,8 +339,15 @@ buffers at the SRAM inputs, the macro power and the drop.
 Known limits
 ------------
 
-The block is not signed off. ``README.md`` lists what is open.
+The block is signed off, and ``README.md`` names the run. What stays open
+is listed here.
 
+* Hold at FF inside the block has +3.0 ps of slack in the functional mode
+  and +3.4 ps in shift, beyond the 8 ps hold uncertainty (run 17). These
+  figures rest on the block's own extraction and on the driving cell that
+  ``constraints/fre_func.sdc`` puts on ``core_clk``. A top that times the
+  block flat, with its own extraction and clock driver, should check these
+  paths again.
 * Long packets on every lane hold the slice far below its share (review
   finding R3). The merge holds a lane for a whole packet, so with 1,500-byte
   packets on all four lanes the slice carries 40 Gb/s when the clusters stop

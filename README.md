@@ -109,7 +109,7 @@ if results should survive a new checkout.
 | `make cts`, `make grt`, `make route` | clock trees and repair, global route, detailed route; ahead of the detailed route, `flow/route.tcl` sets the core_clk balance cells again (`flow/clock_balance.tcl`: sizes, Vt twins and removals that move every sink earlier by one amount), routes globally anew and repairs hold on the global routes |
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`): the shift repair's hold buffers removed where they cost functional setup, Vt swaps on failing setup paths, slew repair on the extracted wires, larger drives where no LVT cell is left, delay cells at the functional hold misses at FF; delay cells at the shift hold misses at SS and at FF, one corner a session (`flow/eco_shift.tcl`); the changes placed and their nets routed with every other net held as fixed wiring (`flow/eco_apply.tcl`); rounds of the router's rule check around the ECO's nets with the nets of each violation routed again (`flow/eco_clean.tcl`); line-end extensions on the corner-spacing violations left, each checked in a session of its own (`flow/eco_patch.tcl`); then fill, the final views and extraction (`flow/eco_final.tcl`). Release 1.0's database was made before the slew repair (run 14); since run 15 the shift repair's buffers stay unless a functional path through one has less than 10 ps of setup slack |
 | `make final` | through routing, the ECO and GDS (`build/flow/7_final.gds`) |
-| `make views` | the hand-off views in `build/views`: GDS, LEF abstract (pin order checked against the table in `doc/interface.rst`), Liberty at SS, TT and FF (a session each), netlist, SPEF, hand-off SDC for each mode and corner (compared with the working SDC on the final database) and the per-lane timing report; it needs a signoff run on the same database |
+| `make views` | the hand-off views in `build/views`: GDS, LEF abstract (pin order checked against the table in `doc/interface.rst`, M7 left open over the reserved bands and checked against the GDS), Liberty at SS, TT and FF (a session each), netlist, SPEF, hand-off SDC for each mode and corner (compared with the working SDC on the final database) and the per-lane timing report; it needs a signoff run on the same database |
 | `make signoff` | the GDS, then `signoff run signoff/fre.toml` and the own checks |
 | `make clock-balance` | writes `flow/clock_balance.tcl` again from a signoff run's database and SS SPEF (`scripts/clock_balance.sh`): a size, Vt or removal for each balance cell, chosen from steps measured one cell at a time on the extracted wires; the database's tree must be as the tree stage built it, up to Vt swaps (the list in the repository was written from run 16's) |
 
