@@ -235,7 +235,11 @@ puts [format "eco: %d cells upsized; slack now: setup %.1f ps, hold %.1f ps" $up
 # HOLD
 # One HB1xp67 gave 21 to 48 ps of hold at FF on the hole SRAM inputs and took
 # up to 95 ps of their setup slack at SS, hence the 120 ps setup floor. The
-# margin is 3 ps: on run 11's database it gave 285 cells, and 10 ps gave 814.
+# margin is 6 ps, because a top that times an ASAP7 block flat has read hold
+# inside it 4 to 6 ps worse than the block alone (the sign-off tool's
+# closing notes, asap7 at 20,000 cells and more). On run 17's routed
+# database it gave 20 delay cells here and 4 in flow/eco_shift.tcl, against
+# 4 and 1 at the earlier 3 ps.
 # Note that the driver nets routed again in flow/eco_apply.tcl change the
 # coupling of their bus neighbours: one untouched write-data pin lost 6.3 ps
 # that way. The lanes are left out, because their capture paths are matched
@@ -243,7 +247,7 @@ puts [format "eco: %d cells upsized; slack now: setup %.1f ps, hold %.1f ps" $up
 set hold_cell HB1xp67_ASAP7_75t_L
 # Up to eight rounds, so that a pin can take a chain: in run 15 three rounds
 # left -8.7 ps after 149, 50 and 38 cells.
-set delays [eco_timing::hold_delay_cells core_clk 8 3 $hold_cell 120]
+set delays [eco_timing::hold_delay_cells core_clk 8 6 $hold_cell 120]
 puts [format "eco: %d delay cells; slack now: setup %.1f ps, hold %.1f ps" [expr {[llength $delays] / 2}] \
         [slack_of max] [slack_of min]]
 

@@ -58,7 +58,7 @@ stage_report 7_eco_shift_${corner}_before
 # cells on a pin, since one cell gives about 12 ps at SS. The floor is
 # judged here on shift setup only: the functional setup of a scan input that
 # takes a cell is not checked in this session, and is left to sign-off.
-set delays [eco_timing::hold_delay_cells scan_clk 8 3 HB1xp67_ASAP7_75t_L 120 ""]
+set delays [eco_timing::hold_delay_cells scan_clk 8 6 HB1xp67_ASAP7_75t_L 120 ""]
 puts [format "eco_shift: %s: %d delay cells for shift hold" $corner [expr {[llength $delays] / 2}]]
 stage_report 7_eco_shift_$corner
 
