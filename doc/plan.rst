@@ -965,6 +965,13 @@ inside the 80 ps skew limit.
      - 28% of cells
      - LVT flops and clock buffers, SLVT only on paths that need it
 
+Hold is repaired at each stage with a margin over the 8 ps uncertainty:
+10 ps after the clock tree, 15 ps on the global routes (the gap measured in
+run 11 between the routes' estimate and the extracted wires), and 6 ps at FF
+in both modes on the extracted wires in the ECO. The last margin is there
+because a top that times the block flat has been seen to read hold inside
+an ASAP7 block 4 to 6 ps worse than the block alone.
+
 The latency budget of 11 cycles, from a datagram's last beat out of the merge
 to its first egress beat, is divided step by step in the cycle accounting
 of the core pipeline above, with the RTL's count beside each step. It has no
