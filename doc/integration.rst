@@ -342,12 +342,13 @@ Known limits
 The block is signed off, and ``README.md`` names the run. What stays open
 is listed here.
 
-* Hold at FF inside the block has +3.0 ps of slack in the functional mode
-  and +3.4 ps in shift, beyond the 8 ps hold uncertainty (run 17). These
-  figures rest on the block's own extraction and on the driving cell that
-  ``constraints/fre_func.sdc`` puts on ``core_clk``. A top that times the
-  block flat, with its own extraction and clock driver, should check these
-  paths again.
+* Hold at FF inside the block has +6.2 ps of slack in the functional mode
+  and +6.3 ps in shift, beyond the 8 ps hold uncertainty (run 19). The ECO
+  leaves that margin because a top that times an ASAP7 block flat has read
+  hold inside it 4 to 6 ps worse than the block alone. These figures rest
+  on the block's own extraction and on the driving cell that
+  ``constraints/fre_func.sdc`` puts on ``core_clk``, and no flat timing of
+  a top with this block was run.
 * Long packets on every lane hold the slice far below its share (review
   finding R3). The merge holds a lane for a whole packet, so with 1,500-byte
   packets on all four lanes the slice carries 40 Gb/s when the clusters stop

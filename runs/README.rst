@@ -162,3 +162,19 @@ estimate, because those views are typical only and abstract.
      - 0
      - 0 (signoff routing and drc)
      - 58,805 die, 14,610 cells
+   * - `18 <run18.rst>`_
+     - the whole flow from an empty build folder on a clean clone of 41a690b, one make signoff (PASS); every database identical to run 17's
+     - +5.6
+     - 0
+     - +3.0 (FF); shift +3.4 (signoff)
+     - 0
+     - 0 (signoff routing and drc)
+     - 58,805 die, 14,610 cells
+   * - `19 <run19.rst>`_
+     - ECO again on run 18's detailed route with a 6 ps hold margin at FF, GDS, signoff run (PASS)
+     - +5.6
+     - 0
+     - +6.2 (FF); shift +6.3 (signoff)
+     - 0
+     - 0 (signoff routing and drc)
+     - 58,805 die, 14,612 cells
