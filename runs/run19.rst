@@ -111,6 +111,25 @@ The worst FF hold path is now ``u_merge.out_word_q[7]`` to
 ``u_core.u_parse.sa_q[7]`` in the functional mode (+6.2 ps), and the port
 ``reg_wdata[10]`` to ``u_regs.wdata_q[10]`` in shift (+6.3 ps).
 
+Release 1.3
+-----------
+
+``signoff run signoff/fre.toml --release -j 8`` on b849424 in the project's
+folder, with ``build/`` linked to this run's folder and its own ``--out``,
+took 25 minutes:
+
+::
+
+  SIGNOFF PASS fre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+b849424 is tagged ``release-1.3``. ``HOME= CI=true bash .ci/run`` on a clean
+clone of it passed 21 and failed none in 12 minutes. ``make views THREADS=4``
+on this layout wrote the GDS, abstract, Liberty at SS, TT and FF, netlist,
+SPEF, hand-off constraints and per-lane report in 16 minutes. Its pin order
+check passed 16 of 16, the hand-off constraints gave the working
+constraints' slacks in every mode and corner, and the abstract's M7 check
+passed 5 of 5, with both bad abstracts failing as expected.
+
 What was not checked
 --------------------
 
