@@ -64,8 +64,9 @@ Clocks
    * - ``core_clk``
      - 1.0 GHz
      - chip PLL
-     - the block's tree is rooted at the die centre. The same clock must run
-       the rules engine, because the egress is timed against it.
+     - the block's tree starts at the clock mux beside the ``core_clk`` pin
+       in the middle of the south edge. The same clock must run the rules
+       engine, because the egress is timed against it.
    * - ``rx_fclk0`` .. ``rx_fclk3``
      - 800 MHz
      - forwarded by the cluster with each lane
@@ -100,8 +101,10 @@ that ends, and the lanes' pause outputs fall a few lane cycles later.
 
 A lane is reset alone by setting its bit of ``CTRL.LANE_RESET`` for at least
 16 cycles of that lane's clock. A lane whose clock does not run stays in reset
-in both of its domains and the rest of the block runs, but its
-``rx_pauseN`` is not driven to a defined level and should be ignored.
+on its core side and the rest of the block runs. Its ``rx_pauseN`` is a
+register of the stopped clock and should be ignored.
+Another lane reset of at least 16 of the lane's cycles, made while its clock
+runs, or a chip reset brings the lane back.
 ``doc/interface.rst`` (Resets) gives what each reset does, and
 ``doc/plan.rst`` (Resets) gives the reason for each length.
 
@@ -235,7 +238,7 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are its
-M9 straps, 1.6 um wide and running the height of the core. The straps
+M9 straps, 2.0 um wide and running the height of the core. The straps
 alternate between the rails every 25 um, and every 25/3 um over the chunk
 buffer, which draws about 2.2 W/mm2 against 1.55 W/mm2 on average. Below them
 the grid has M8 straps alternating every 25/3 um, M7 straps in the free part

@@ -300,7 +300,8 @@ The receiver drops a packet's words and reports the fault in these cases.
      - outcome
    * - parity error in a packet
      - the packet ends at once with its error flag set, and words are dropped
-       until the next start of packet
+       until the next start of packet with good parity. A word with a parity
+       error is dropped whole, its start bit included.
    * - parity error outside a packet
      - the word is dropped
    * - start of packet inside a packet
@@ -356,8 +357,9 @@ Two kinds of packet leave the block.
   don't-fragment bit included, is that fragment's. The payload follows in
   offset order.
 
-Bytes past the end of the last beat are zero for a reassembled datagram
-and as received for an unfragmented packet.
+Bytes past the end of the last beat are zero for a reassembled datagram,
+and for an unfragmented packet they are as received in its last lane word
+and zero after it.
 
 Unfragmented packets from one lane leave in the order in which they
 arrived. Reassembled datagrams leave in the order in which they became
@@ -475,8 +477,10 @@ writes, and bits outside a field read as zero.
      - ``TIMEOUT``
      - RW
      - 2000
-     - 15:0 ticks, 0 turns timeout eviction off; values above 32767 are
-       stored but make ages wrap before they time out
+     - 15:0 ticks, 0 turns timeout eviction off. A context is evicted for
+       age when the scan reads it with an age above ``TIMEOUT``. Ages wrap at
+       65,536 ticks, so a context whose age passes ``TIMEOUT`` and wraps
+       before the scan reads it is not evicted for age.
    * - 0x04
      - ``MIN_AGE``
      - RW
@@ -512,11 +516,13 @@ writes, and bits outside a field read as zero.
      - RO
      - 0
      - 15:0 latency of the last reassembled datagram, in core cycles
+       modulo 65,536
    * - 0x0B
      - ``LATENCY_MAX``
      - RW
      - 0
-     - 15:0 largest latency since the last write; a write clears it
+     - 15:0 largest latency modulo 65,536 since the last write; a write
+       clears it
    * - 0x10 .. 0x13
      - ``LANE_PACKETS0`` .. ``3``
      - RC
@@ -588,7 +594,8 @@ beats before the core takes that beat.
 The latency is the number of core cycles from the transfer of the last
 beat of the fragment that completes a datagram out of the lane merge to
 the transfer of the datagram's first egress beat. It is recorded for every
-reassembled datagram.
+reassembled datagram. Latencies are counted modulo 65,536 cycles, so a
+longer latency reads low in both registers.
 
 Resets
 ------
@@ -608,8 +615,10 @@ error flag, and the other lanes and the core go on. Such a packet ends
 with a one-byte beat of zero (``eg_empty`` of 31) carrying the packet's
 SA and the error flag. The lane's core side leaves reset only after the
 lane's own domain has been through its reset, so a lane whose clock is
-stopped stays in reset after the bit is cleared. After any reset the
-receiver waits for a word with start of packet set.
+stopped stays in reset after the bit is cleared. Another ``LANE_RESET`` of
+at least 16 of the lane's cycles, made while its clock runs, or a chip
+reset brings it back. After any reset the receiver waits for a word with
+start of packet set.
 
 While ``scan_mode`` is high every domain runs on ``scan_clk`` and its reset
 synchronizer is held released.
@@ -750,8 +759,14 @@ sets it up on purpose, although random traffic may reach it.
    * - a fragment for a context that is older than ``TIMEOUT`` and not yet
        evicted
      - the context is still valid, and the fragment joins it and can
-       complete it. The scan evicts the context when it reaches it, within
-       one pass of at most about 16,500 cycles.
+       complete it. The scan evicts the context at most 339,397 cycles
+       after its age has passed ``TIMEOUT``, or 82,945 cycles when no
+       eviction is still held at its write after 128 refused slots. Each of
+       the evictions in that time that waits for a fragment in flight in its
+       set adds the time until that fragment's last beat arrives, which the
+       lane decides. This holds while ``TIMEOUT`` ticks last longer than the
+       wait and the age does not wrap first. The plan derives the figures
+       (Eviction).
      - not tested; the directed tests keep a tick and a scan pass from the
        deadline
    * - the timeout scan and fragment headers on the context table

@@ -449,9 +449,11 @@ The scanner counts refusals: even cycles in which it asked for a read and a
 header took the slot, and evictions held back at their write. After 128
 refusals in a row headers are held until the scanner's read has been granted,
 or its eviction has been written or given up. A scan read therefore waits at
-most 128 even slots, a pass takes at most about 16,500 cycles under any
-traffic, and a blocked eviction gets its write once the fragment ahead has
-committed. The unit bench runs back-to-back one-beat fragments at 0.49 a
+most 128 even slots, 256 cycles, and a pass at most 16,640 cycles. A
+blocked eviction gets its write once the release queue holds at most one
+chain and the fragment ahead has committed, which waits for that fragment's
+last beat. The plan (Eviction) bounds the wait for a context older than
+``TIMEOUT`` from these terms. The unit bench runs back-to-back one-beat fragments at 0.49 a
 cycle and sees a timed-out context evicted 13,261 cycles into the stream.
 
 Chain freeing

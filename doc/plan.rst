@@ -479,6 +479,55 @@ FIFOs drains at 0.5 while the lanes refill at 0.36. Such a burst lasts about
 12. The limit of 128 in the core pipeline covers every accepted depth, and
 28-byte fragments at 0.64 a cycle then keep 128 of every 129 slots.
 
+The wait for a context older than ``TIMEOUT`` is bounded from the scanner's
+timing. A scan read can go out four cycles after the one before, an
+eviction read two cycles after the read that chose it, and each then waits
+for at most 128 refused even slots, 256 cycles. After a timeout eviction the set is read
+again, and the scan moves on only from a set without an expired way. The
+worst case starts just after a read of the context's set found its age at
+``TIMEOUT`` or below, so the scan reaches the set again a whole pass later.
+Every other context can time out in that pass, and a pressure eviction
+follows set 63.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cycles
+   * - one pass, 64 set reads of 4 + 256 cycles
+     - 16,640
+   * - the other 127 contexts, each an eviction read and a second read of
+       its set (2 + 256 + 4 + 256)
+     - 65,786
+   * - one pressure eviction at the end of the pass (2 + 256)
+     - 258
+   * - the context's own eviction, read 4 + 256 cycles after its set and
+       written in the next cycle
+     - 261
+   * - total, with no eviction held at its write after 128 refusals
+     - 82,945
+
+An eviction that is still held at its write after 128 refusals keeps
+headers back, is read again in every even cycle and waits for two things.
+Each of the 129 evictions above can be held in this way.
+
+* The release queue must hold at most one chain. With headers held only the
+  chain walk shortens it, at two cycles for each of at most 512 chunks, and
+  the emitter delays the walk by a cycle for each chunk that it reads
+  meanwhile, at most 960 (512, and 448 of a datagram that the fragment in
+  flight completes). With the phase of the read this is at most 1,988
+  cycles.
+* A merged fragment of the victim's set must commit, which it does a few
+  cycles after its last beat. The lane decides when that beat arrives, so
+  the design does not bound this term. A 65,535-byte fragment at the full
+  lane rate takes about 10,240 cycles.
+
+The guaranteed wait is therefore 82,945 + 129 x 1,988 = 339,397 cycles, plus
+the time to the last beat of the fragment in flight for every eviction held
+behind one. The count of 127 needs ``TIMEOUT`` ticks to last longer than the
+wait, so that no context opened during it also times out. At the reset
+values a timeout takes about two million cycles.
+
 Throughput and latency
 ----------------------
 
@@ -670,9 +719,10 @@ released.
   end beat that has the error flag set and carries one zero byte, and the
   packet is counted as an error of that lane. Beats still in the FIFO are
   lost. The other lanes and the core go on.
-* A lane whose clock does not run after a chip reset stays in reset in both
-  domains, since its release never comes back to the core. The merge skips it
-  and the rest of the block runs.
+* A lane whose clock stops once ``rst_n`` has been released, before the
+  lane's own domain has left reset, stays in reset in both domains, since its
+  release never comes back to the core. The merge skips it and the rest of
+  the block runs.
 
 No port accepts a transfer while the logic behind it is in reset. The lane
 ignores words and holds pause high, ``reg_ack`` stays low, and ``eg_valid``
