@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn gplace place congestion cts grt route eco final picture-final views ci ci-place signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn gplace place congestion cts grt route eco-func eco final picture-final views ci ci-place signoff clean-flow FORCE
 all: final
 
 # SOURCES
@@ -26,6 +26,15 @@ VIEWS := $(wildcard flow/views/*.v)
 WRAPPED_RTL := $(foreach view,$(VIEWS),rtl/$(basename $(notdir $(view))).sv)
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(filter-out $(WRAPPED_RTL),$(DESIGN_FILES)) $(VIEWS)
+
+# FROZEN RTL
+# The layout is built from the RTL as it was frozen, and the changes made since
+# are carried into the routed database by the functional ECO (flow/eco_func.tcl).
+# Each change is kept as a patch against the file it changes; the frozen file is
+# that file with its patch reversed.
+RTL_PATCHES := flow/eco_func/writer_spec_rewind.patch
+FROZEN_RTL := $(BUILD)/frozen/writer.sv
+BASE_RTL_FILES := $(patsubst rtl/writer.sv,$(FROZEN_RTL),$(RTL_FILES))
 
 SDC_FUNC ?= constraints/fre_func.sdc
 SDC_SHIFT ?= constraints/fre_shift.sdc
@@ -51,6 +60,16 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(RTL_FILES) flow/fre.mk flow/synth_canonicalize.tcl,$(DONT_USE))
 
+# Rewritten only when its content changes, so the base stamp follows the frozen
+# RTL and not the patch's wording.
+$(BUILD)/frozen/writer.sv: rtl/writer.sv $(RTL_PATCHES)
+	@mkdir -p $(dir $@)
+	patch --quiet --reverse --force -o "$$(realpath $(dir $@))/$(notdir $@).new" rtl/writer.sv flow/eco_func/writer_spec_rewind.patch
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/base.sum: $(FROZEN_RTL) FORCE
+	$(call stamp,$(BASE_RTL_FILES) flow/fre.mk flow/synth_canonicalize.tcl,$(DONT_USE))
+
 # The floorplan reads only the pin order tables of the interface note, so an
 # edit elsewhere in the note leaves its stamp unchanged.
 $(BUILD)/pin_order.txt: doc/interface.rst scripts/pin_table.tcl
@@ -58,7 +77,7 @@ $(BUILD)/pin_order.txt: doc/interface.rst scripts/pin_table.tcl
 	tclsh scripts/pin_table.tcl $< > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum $(BUILD)/pin_order.txt FORCE
+$(STAMPS)/floorplan.sum: $(STAMPS)/base.sum $(BUILD)/pin_order.txt FORCE
 	$(call stamp,$< $(BUILD)/pin_order.txt flow/floorplan.tcl flow/scripts/place_pins.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/scan_swap.tcl $(FLOW_SDC),$(DIE_SIZE))
 
 $(STAMPS)/pdn.sum: $(STAMPS)/floorplan.sum FORCE
@@ -82,24 +101,35 @@ $(STAMPS)/grt.sum: $(STAMPS)/shift_hold.sum FORCE
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call stamp,$< flow/route.tcl flow/clock_balance.tcl flow/scripts/eco_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC))
 
-$(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
+$(STAMPS)/eco_func.sum: $(STAMPS)/route.sum FORCE
+	$(call stamp,$< $(RTL_PATCHES) flow/eco_func.tcl flow/scripts/eco_hold.tcl flow/scripts/libraries.tcl flow/scripts/settings.tcl)
+
+$(STAMPS)/eco.sum: $(STAMPS)/eco_func.sum FORCE
 	$(call stamp,$< flow/eco_grt_cells.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/eco_clean.tcl flow/eco_patch.tcl flow/eco_final.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/one_corner.tcl flow/scripts/libraries_shift.tcl flow/scripts/icg_liberty.sh flow/scripts/libraries.tcl flow/scripts/settings.tcl flow/scripts/timing_report.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 # SYNTHESIS
-ORFS_WORK := $(abspath $(BUILD))/orfs
-ORFS_RESULTS := $(ORFS_WORK)/results/asap7/fre/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/fre.mk) WORK_HOME=$(ORFS_WORK) \
-  VERILOG_FILES="$(abspath $(RTL_FILES))" FRE_SDC=$(abspath $(FLOW_SDC)) \
+# 1_base.v, from the frozen RTL, is the layout's netlist. 1_synth.v, from the
+# RTL as it is, is what sign-off compares the final netlist with.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/fre.mk) WORK_HOME=$(abspath $(BUILD))/$(1) \
+  VERILOG_FILES="$(abspath $(2))" FRE_SDC=$(abspath $(FLOW_SDC)) \
   DONT_USE_CELLS="$(DONT_USE)"
+ORFS_RESULTS = $(abspath $(BUILD))/$(1)/results/asap7/fre/base
+
+define synthesize
+	$(call orfs,$(1),$(2)) clean_synth
+	$(call orfs,$(1),$(2)) $(call ORFS_RESULTS,$(1))/1_2_yosys.v
+	cp $(call ORFS_RESULTS,$(1))/1_2_yosys.v $(3)
+	cp $(abspath $(BUILD))/$(1)/reports/asap7/fre/base/synth_stat.txt $(basename $(3))_stat.txt
+endef
+
+$(BUILD)/1_base.v: $(STAMPS)/base.sum
+	$(call synthesize,orfs_base,$(BASE_RTL_FILES),$@)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
-	$(ORFS) clean_synth
-	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(ORFS_WORK)/reports/asap7/fre/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
+	$(call synthesize,orfs,$(RTL_FILES),$@)
 
-synth: $(BUILD)/1_synth.v
+synth: $(BUILD)/1_synth.v $(BUILD)/1_base.v
 
 # PHYSICAL STAGES
 # Each stage reads the database of the one before and writes its own.
@@ -124,7 +154,7 @@ define picture
 	  -rd width=900 -rd height=610 -r flow/scripts/layout_image.py
 endef
 
-$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(BUILD)/1_synth.v
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(BUILD)/1_base.v
 	$(call openroad_stage,flow/floorplan.tcl,2_floorplan,$(PLACE_THREADS))
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sum $(BUILD)/2_floorplan.odb
@@ -162,12 +192,17 @@ $(BUILD)/6_1_grt.odb: $(STAMPS)/grt.sum $(BUILD)/5_cts.odb | $(SHIFT_LIBS)
 $(BUILD)/6_2_route.odb: $(STAMPS)/route.sum $(BUILD)/6_1_grt.odb
 	$(call openroad_stage,flow/route.tcl,6_route,$(ROUTE_THREADS))
 
+# Functional ECO: the RTL patches carried into the routed database
+$(BUILD)/6_3_eco_func.odb: $(STAMPS)/eco_func.sum $(BUILD)/6_2_route.odb
+	$(call openroad_stage,flow/eco_func.tcl,6_3_eco_func,$(ECO_THREADS))
+	@grep "^eco_func:" $(BUILD)/logs/6_3_eco_func.log
+
 # ECO on the routed database: the extracted timing
 # misses and the router's last violations, mended with the other wires kept;
 # up to five rounds of rule check and routing around the ECO's nets, and a
 # sixth that only checks; patches on the corner violations left; then fill,
 # the final views and extraction.
-$(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_2_route.odb | $(SHIFT_LIBS)
+$(BUILD)/7_final.odb: $(STAMPS)/eco.sum $(BUILD)/6_3_eco_func.odb | $(SHIFT_LIBS)
 	$(call openroad_stage,flow/eco_grt_cells.tcl,7_eco_grt_cells,$(ECO_THREADS))
 	$(call openroad_stage,flow/eco.tcl,7_eco,$(ECO_THREADS))
 	@for corner in SS FF; do \
@@ -231,6 +266,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_grt.odb
 route: $(BUILD)/6_2_route.odb
+eco-func: $(BUILD)/6_3_eco_func.odb
 eco: $(BUILD)/7_final.odb
 final: $(BUILD)/7_final.gds
 

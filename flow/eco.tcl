@@ -7,7 +7,7 @@ set platform $::env(PLATFORM_DIR)
 # violations. Setup is mended by Vt swaps and hold by delay cells, and both
 # go to a list that flow/eco_apply.tcl applies before it routes the changed
 # nets, fills and writes the final views.
-read_db $build/6_2_route.odb
+read_db $build/6_3_eco_func.odb
 source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
@@ -18,16 +18,16 @@ set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_2_route.spef
+write_spef $build/6_3_eco_func.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_2_route.spef
+  read_spef -corner $corner $build/6_3_eco_func.spef
 }
 # The constraints follow the extraction, as at sign-off, so that the port
 # budgets' reference register is picked on the same wires.
 set ::clock_tree_built 1
 read_sdc $::env(FRE_SDC_FUNC)
 set_propagated_clock [all_clocks]
-stage_report 6_2_route
+stage_report 6_3_eco_func
 
 # NETS IN THE ROUTER'S VIOLATIONS
 # A violation's srcs line names its owners, plain or as net:NAME,
@@ -132,14 +132,21 @@ proc route_log_violations {log} {
   return $count
 }
 
-set drc_report $build/reports/6_2_route_drc.rpt
-if {[file exists $drc_report]} {
-  set violation_nets [violation_nets $drc_report]
-} elseif {[route_log_violations $build/logs/6_route.log] == 0} {
-  puts "eco: the router left no violation"
-  set violation_nets {}
-} else {
-  error "eco: the router's log counts violations, but $drc_report is missing"
+# Both the detailed route and the functional ECO's route of its own nets.
+set violation_nets {}
+foreach {stage log} {6_2_route 6_route 6_3_eco_func 6_3_eco_func} {
+  set drc_report $build/reports/${stage}_drc.rpt
+  if {[file exists $drc_report]} {
+    foreach name [violation_nets $drc_report] {
+      if {$name ni $violation_nets} {
+        lappend violation_nets $name
+      }
+    }
+  } elseif {[route_log_violations $build/logs/$log.log] == 0} {
+    puts "eco: the router left no violation in $stage"
+  } else {
+    error "eco: the router's log counts violations, but $drc_report is missing"
+  }
 }
 if {[llength $violation_nets] > 0} {
   puts "eco: left, in a router violation: [join $violation_nets {, }]"

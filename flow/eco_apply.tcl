@@ -6,7 +6,7 @@ set platform $::env(PLATFORM_DIR)
 # Applies the list of flow/eco.tcl to the routed database and routes the nets
 # of the delay cells. flow/eco_clean.tcl then checks the rules around them,
 # and flow/eco_final.tcl fills and writes the final views.
-read_db $build/6_2_route.odb
+read_db $build/6_3_eco_func.odb
 source $flow/scripts/libraries.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
@@ -171,6 +171,14 @@ if {[file exists $report]} {
 if {[dict size $left] > 0} {
   puts "eco_apply: nets left in a router violation: [join [dict keys $left] {, }]"
 }
+# The functional ECO's nets are checked in the same rounds.
+set file [open $build/6_3_eco_func_nets.txt r]
+while {[gets $file name] >= 0} {
+  if {$name ne "" && [$block findNet $name] ne "NULL"} {
+    dict set changed_nets $name 1
+  }
+}
+close $file
 set file [open $build/7_eco_nets.txt w]
 foreach name [lsort [dict keys $changed_nets]] {
   puts $file $name

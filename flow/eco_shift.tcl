@@ -12,7 +12,7 @@ set flow [file dirname [info script]]
 # that flow/eco_apply.tcl applies. The new nets have no extracted wires here;
 # the cells' own delay is timed.
 set corner $::env(FRE_ECO_CORNER)
-read_db $build/6_2_route.odb
+read_db $build/6_3_eco_func.odb
 source $flow/scripts/one_corner.tcl
 source $flow/scripts/settings.tcl
 source $flow/scripts/timing_report.tcl
@@ -48,7 +48,7 @@ proc delay {pin_name cell} {
 }
 source $build/7_eco_changes.tcl
 
-read_spef $build/6_2_route.spef
+read_spef $build/6_3_eco_func.spef
 set ::clock_tree_built 1
 read_sdc $::env(FRE_SDC_SHIFT)
 set_propagated_clock [all_clocks]

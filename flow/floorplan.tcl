@@ -10,7 +10,7 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 source $flow/scripts/libraries.tcl
-read_verilog $build/1_synth.v
+read_verilog $build/1_base.v
 link_design fre
 source $flow/scripts/settings.tcl
 

@@ -264,7 +264,9 @@ module writer
 
   // POPS
   // The writer takes chunk numbers before its fragment's verdict, but never before the
-  // verdict of the fragment ahead, so a rewind only returns the fragment's own chunks.
+  // verdict of the fragment ahead, so a rewind only returns the fragment's own chunks. A pop
+  // in the cycle that the verdict ahead arrives is the fragment's first one taken ahead of
+  // its own verdict.
   logic       owed_previous;
   logic       need_number;
   logic       number_now;
@@ -490,7 +492,8 @@ module writer
       previous_chunk_q <= 1'b0;
     end else begin
       owed_q           <= owed_q + {1'b0, take_sop} - {1'b0, verdict_valid};
-      spec_valid_q     <= ~verdict_valid & (spec_valid_q | (pop & owed_current_now));
+      spec_valid_q     <= (spec_valid_q & ~verdict_valid)
+                        | (pop & owed_current_now & ~verdict_for_current);
       dead_q           <= dead_now;
       if (take_sop) begin
         current_owed_q   <= 1'b1;
@@ -528,7 +531,7 @@ module writer
       fragment_base_q <= pop_position;
       first_number_q  <= pop_chunk;
     end
-    if (~spec_valid_q) begin
+    if (~spec_valid_q | verdict_valid) begin
       spec_base_q <= pop_position;
     end
     if (pop) begin

@@ -17,7 +17,7 @@ MACRO_LIBS ?= $(foreach macro,$(DESIGN_MACROS),$(FLOW_HOME)/platforms/asap7/lib/
 
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 FINAL_ODB ?= build/flow/7_final.odb
-SYNTH_NETLIST ?= build/flow/1_synth.v
+SYNTH_NETLIST ?= build/flow/1_base.v
 CLOCKS_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
 SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 SPEF_TT ?= $(SIGNOFF_OUT)/parasitics/TT.spef

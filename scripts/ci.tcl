@@ -43,8 +43,8 @@ step "xprop case" "" make check-xprop-case
 step "scan case" "" make check-scan-case
 step "scan hold proof" "" make check-scan-hold
 step "scan hold proof case" "" make check-scan-hold-case
-step vt "" make check-vt FINAL_ODB=$placed SYNTH_NETLIST=$build/1_synth.v
-step "vt case" "" make check-vt-case FINAL_ODB=$placed SYNTH_NETLIST=$build/1_synth.v
+step vt "" make check-vt FINAL_ODB=$placed SYNTH_NETLIST=$build/1_base.v
+step "vt case" "" make check-vt-case FINAL_ODB=$placed SYNTH_NETLIST=$build/1_base.v
 
 # SHIFT LIBRARIES
 # The copies of the sequential libraries for shift timing, and the script failing on a library

@@ -1631,6 +1631,51 @@ package fre_bench_pkg;
     endtask
 
     // CHUNKS
+    // Each lane gets datagrams of one-beat fragments at odd offsets in sets of
+    // its own, all queued at once so that the core takes a header every two
+    // cycles. The fragment at offset 13 would leave an eighth hole and drops
+    // its datagram, the later ones open a new context, and a second copy of
+    // offset 1 joins it.
+    task automatic odd_offset_round(int round, int per_lane, output bit served,
+                                    output longint last_word_cycle);
+      longint words;
+      longint last_words;
+      real    last_word_time;
+      for (int l = 0; l < 4; l++) begin
+        lane_seen_pause[l] = 0;
+        for (int i = 0; i < per_lane; i++) begin
+          fre_datagram d;
+          int set;
+          set = 4 * ((round * per_lane + i) % 16) + l;
+          d = generator.datagram(16'(16'h4200 + l), 24 * 8, 5, set);
+          for (int unit = 1; unit < 24; unit += 2) send(generator.fragment(d, l, 8 * unit, 8, 1, 5));
+          send(generator.fragment(d, l, 8, 8, 1, 5));
+        end
+      end
+
+      // a block that has lost its free list pauses every lane for good
+      served = 1;
+      last_words = -1;
+      last_word_time = $realtime;
+      last_word_cycle = core_cycle;
+      while (lane_busy[0] || lane_busy[1] || lane_busy[2] || lane_busy[3] ||
+             lane_queue[0].size() || lane_queue[1].size() || lane_queue[2].size() ||
+             lane_queue[3].size()) begin
+        cycles(8);
+        words = lane_words_sent[0] + lane_words_sent[1] + lane_words_sent[2] + lane_words_sent[3];
+        if (words != last_words) begin
+          last_words = words;
+          last_word_time = $realtime;
+          last_word_cycle = core_cycle;
+        end
+        else if ($realtime - last_word_time > 5000.0) begin
+          served = 0;
+          return;
+        end
+      end
+      cycles(100);
+    endtask
+
     task automatic test_chunks();
       fre_datagram d;
       fre_datagram x;
@@ -1638,6 +1683,7 @@ package fre_bench_pkg;
       fre_packet   storm[$];
       bit [31:0]   value;
       int          pairs;
+      int          sent_before;
       start_block();
       ready_mode = 0;
       write_config(REG_TIMEOUT, 0);
@@ -1747,6 +1793,46 @@ package fre_bench_pkg;
       clear_contexts();
       settle();
       check_all("after the small-fragment storm");
+
+      // drops at the full header rate return every chunk
+      // The storm leaves the counters predicted as ranges, so they are cleared
+      // to check the drops exactly.
+      for (int a = COUNTER_FIRST; a <= COUNTER_LAST; a++) write_config(a, 0);
+      for (int round = 1; round <= 8; round++) begin
+        bit     served;
+        longint last_word_cycle;
+        odd_offset_round(round, 10, served, last_word_cycle);
+        if (!served) begin
+          int waiting;
+          waiting = 0;
+          for (int l = 0; l < 4; l++) waiting += lane_queue[l].size();
+          regs.read(REG_FREE_CHUNKS, value);
+          fail($sformatf("lanes stopped in round %0d of 8 of drops, no word sent since core cycle %0d, pause %b with %0d packets waiting, FREE_CHUNKS %0d after %0d dropped datagrams",
+                         round, last_word_cycle, vif.rx_pause, waiting, value,
+                         model.count_low[REG_DATAGRAMS_DROPPED]));
+          return;
+        end
+        for (int l = 0; l < 4; l++)
+          if (!lane_seen_pause[l])
+            fail($sformatf("lane %0d was never paused in round %0d of drops", l, round));
+        if (vif.rx_pause !== 4'h0) fail($sformatf("pause %b after round %0d of drops", vif.rx_pause, round));
+        regs.check_state($sformatf("after round %0d of drops", round));
+        clear_contexts();
+        check_all($sformatf("after round %0d of drops and its timeouts", round));
+      end
+      $display("[%0t] %0d datagrams dropped at the full header rate", $realtime,
+               model.count_low[REG_DATAGRAMS_DROPPED]);
+      regs.expect_value(REG_FREE_CHUNKS, 512, "after the drops at the full header rate");
+
+      // the largest datagram after the drops
+      sent_before = scoreboard.matched_datagrams;
+      d = generator.datagram(16'h4300, 1000 + 27 * 1024, 6);
+      send(generator.fragment(d, 0, 0, 1000));
+      for (int i = 0; i < 27; i++) send(generator.fragment(d, (i + 1) % 2, 1000 + 1024 * i, 1024));
+      settle();
+      if (scoreboard.matched_datagrams != sent_before + 1)
+        fail("the datagram of MAX_CHUNKS chunks did not leave after the drops at the full header rate");
+      check_all("after the largest datagram behind the drops");
     endtask
 
     // RULES
