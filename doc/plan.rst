@@ -1096,11 +1096,28 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that declares it in this section and in
-``README.md``. The pass through the clock tree, global routing and detailed
-routing (runs 09 and 10) called for no RTL change: the misses it found lie
-in the tree, the repair and the router, not in the logic. The whole signoff
-run, which also checks the final netlist against the RTL, has not been made
-yet. The frozen outline follows from 52% utilization of cells and
+``README.md``. The layout is built from the frozen RTL, and a change made
+after freeze reaches it by a functional ECO on the routed database
+(``flow/eco_func.tcl``), before the timing ECO. Each such change is kept as
+a patch in ``flow/eco_func/``, and the ``Makefile`` reverses it to get the
+frozen file for synthesis of the layout's netlist (``1_base.v``). Sign-off
+compares the final netlist with the RTL as it is and with its synthesized
+netlist (``1_synth.v``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change after freeze
+     - patch
+     - netlist change
+   * - a pop made in the cycle that the verdict of the fragment ahead
+       arrives is kept as taken ahead of the fragment's own verdict
+     - ``writer_spec_rewind.patch``
+     - an OR into the D of ``spec_valid_q`` with the new term, and
+       ``spec_valid_q & ~verdict_valid`` as the select of ``spec_base_q``
+       (8 cells)
+
+The frozen outline follows from 52% utilization of cells and
 macros at the frozen netlist (66,272 synthesized cells, 9,982 um2, and
 19,514 um2 of macros):
 

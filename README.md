@@ -62,7 +62,10 @@ The RTL is frozen, with `LANE_FIFO_DEPTH` 6 and a die of
 295.920 x 198.720 um (52.0% utilization of cells and macros at the frozen
 netlist, fixed as `DIE_SIZE` in the `Makefile`). After freeze, an RTL change
 needs a reason from a report, a review finding or a failing test, named in
-its commit message. `doc/plan.rst` (RTL freeze) gives the figures.
+its commit message. The layout is built from the frozen RTL, and each later
+change is kept as a patch in `flow/eco_func/` and carried into the routed
+database by the functional ECO (`flow/eco_func.tcl`). `doc/plan.rst` (RTL
+freeze) gives the figures and the changes.
 
 ## Targets against results
 
@@ -102,7 +105,7 @@ wires extracted from the final layout unless a row says otherwise.
 | `model/`, `tb/` | reference model and self-checking top-level testbench (12 runs) |
 | `tests/unit/` | unit bench of the core; `tests/cases/` bad inputs for the own checks |
 | `constraints/` | `fre_func.sdc` and `fre_shift.sdc` |
-| `flow/` | synthesis settings and the own Tcl stages: floorplan, grid, placement, tree, global and detailed route, ECO |
+| `flow/` | synthesis settings and the own Tcl stages: floorplan, grid, placement, tree, global and detailed route, functional ECO, timing ECO; `flow/eco_func/` holds the RTL changes made after freeze as patches |
 | `scripts/` | own checks: scan shift, four-state RTL, clock figures, VT share, floorplan rules |
 | `signoff/` | `fre.limits.toml` (locked limits) and `fre.toml` |
 | `doc/` | `plan.rst` (specification), `interface.rst`, `pipeline.rst`, `design_review.rst`, `integration.rst` |
@@ -121,9 +124,11 @@ if results should survive a new checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the four-state and VT checks, the floorplan check, and the expected failures of the own checks on bad inputs |
-| `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
+| `make synth` | `build/flow/1_base.v` from the frozen RTL (the layout's netlist) and `build/flow/1_synth.v` from the RTL as it is (what sign-off compares with) |
+| `make place` | synthesis of the frozen RTL, floorplan, grid and placement into `build/flow/` |
 | `make cts`, `make grt`, `make route` | clock trees and repair, global route, detailed route; ahead of the detailed route, `flow/route.tcl` sets the core_clk balance cells again (`flow/clock_balance.tcl`: sizes, Vt twins and removals that move every sink earlier by one amount), routes globally anew and repairs hold on the global routes |
-| `make eco` | the ECO on the routed database (`flow/eco.tcl`): the shift repair's hold buffers removed where they cost functional setup, Vt swaps on failing setup paths, slew repair on the extracted wires, larger drives where no LVT cell is left, delay cells at the functional hold misses at FF; delay cells at the shift hold misses at SS and at FF, one corner a session (`flow/eco_shift.tcl`); the changes placed and their nets routed with every other net held as fixed wiring (`flow/eco_apply.tcl`); rounds of the router's rule check around the ECO's nets with the nets of each violation routed again (`flow/eco_clean.tcl`); line-end extensions on the corner-spacing violations left, each checked in a session of its own (`flow/eco_patch.tcl`); then fill, the final views and extraction (`flow/eco_final.tcl`). Release 1.0's database was made before the slew repair (run 14); since run 15 the shift repair's buffers stay unless a functional path through one has less than 10 ps of setup slack |
+| `make eco-func` | the functional ECO on the routed database (`flow/eco_func.tcl`): the patches of `flow/eco_func/` as cells added and pins moved, the new cells placed with every other cell locked, and their nets routed with every other net held (`build/flow/6_3_eco_func.odb`) |
+| `make eco` | the timing ECO on the functional ECO's database (`flow/eco.tcl`): the shift repair's hold buffers removed where they cost functional setup, Vt swaps on failing setup paths, slew repair on the extracted wires, larger drives where no LVT cell is left, delay cells at the functional hold misses at FF; delay cells at the shift hold misses at SS and at FF, one corner a session (`flow/eco_shift.tcl`); the changes placed and their nets routed with every other net held as fixed wiring (`flow/eco_apply.tcl`); rounds of the router's rule check around the ECO's nets with the nets of each violation routed again (`flow/eco_clean.tcl`); line-end extensions on the corner-spacing violations left, each checked in a session of its own (`flow/eco_patch.tcl`); then fill, the final views and extraction (`flow/eco_final.tcl`). Release 1.0's database was made before the slew repair (run 14); since run 15 the shift repair's buffers stay unless a functional path through one has less than 10 ps of setup slack |
 | `make final` | through routing, the ECO and GDS (`build/flow/7_final.gds`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract (pin order checked against the table in `doc/interface.rst`, M7 left open over the reserved bands and checked against the GDS), Liberty at SS, TT and FF (a session each), netlist, SPEF, hand-off SDC for each mode and corner (compared with the working SDC on the final database) and the per-lane timing report; it needs a signoff run on the same database |
 | `make signoff` | the GDS, then `signoff run signoff/fre.toml` and the own checks |
