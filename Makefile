@@ -293,7 +293,7 @@ ci:
 # The own checks run whatever the verdict; the target fails if either fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/7_final.gds
+signoff: $(BUILD)/7_final.gds $(BUILD)/1_synth.v
 	signoff run signoff/fre.toml -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -k checks; checks=$$?; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
