@@ -84,6 +84,13 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register field lies above bit 15, so writes ignore the upper half of the write data"
 
+# ECO
+# The functional ECO (RTL changes after freeze) and the timing ECO work on the routed database.
+[frozen]
+start = "build/flow/6_2_route.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the functional and timing ECOs on the routed database change neither the interface nor the clock trees"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
