@@ -178,3 +178,11 @@ estimate, because those views are typical only and abstract.
      - 0
      - 0 (signoff routing and drc)
      - 58,805 die, 14,612 cells
+   * - `20 <run20.rst>`_
+     - every stage from an empty folder on the frozen RTL, functional ECO for the writer's rewind, ECO, GDS, signoff run (PASS)
+     - +5.6
+     - 0
+     - +6.2 (FF); shift +6.3 (signoff)
+     - 0
+     - 0 (signoff routing and drc)
+     - 58,805 die, 14,612 cells

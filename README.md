@@ -8,15 +8,18 @@ through, and reassembles fragmented datagrams in a 512-chunk buffer before
 sending them to the rules engine on a valid/ready stream. It holds eleven
 SRAM macros and, at `LANE_FIFO_DEPTH` 6, about 71,000 cells before the clock tree and 90,000 after it and timing repair.
 
-![final layout, run 19](runs/run19_final.png)
+![final layout, run 20](runs/run20_final.png)
 
-The latest layout is run 19 (the flow of 0cd22a8). `make signoff` on a
-clean clone of 0cd22a8 gave **SIGNOFF PASS** (27 passed, with `--record`).
-Setup and hold in both modes at SS, TT and FF, slew, clocks, routing, DRC,
-LVS, IR, rtl, equivalence and crossings pass, and every own check passes,
-core_clk insertion included (335.0 ps at SS against 350). Its ECO leaves
-6 ps of hold at FF in both modes for a top that times the block flat.
-`signoff/pending` is empty. See [runs/run19.rst](runs/run19.rst).
+The latest layout is run 20 (the flow of 149cab1). It is built from the
+frozen RTL, and the functional ECO carries the writer's one later change
+(`flow/eco_func/writer_spec_rewind.patch`) into the routed database. The
+build folder started empty: `make route` built every stage to the detailed
+route, and `make signoff` on a clean clone of 149cab1 reused them and gave
+**SIGNOFF PASS** (27 passed, with `--record`). Setup and hold in both modes
+at SS, TT and FF, slew, clocks, routing, DRC, LVS, IR, rtl, equivalence and
+crossings pass, and every own check passes. Its ECO leaves 6 ps of hold at
+FF in both modes for a top that times the block flat. `signoff/pending` is
+empty. See [runs/run20.rst](runs/run20.rst).
 
 Run 18 rebuilt run 17's layout from committed files alone. One `make
 signoff THREADS=14` on a clean clone of 41a690b, with `build/` linked to
@@ -75,26 +78,26 @@ wires extracted from the final layout unless a row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk setup, func | slack >= 0 | +5.6 ps at SS, +143.9 at TT, +188.5 at FF (signoff) | [run 19](runs/run19.rst) |
-| lane setup, func | slack >= 0 | met (+548.5 ps or more at SS over the capture flops, per-lane report on extracted wires) | run 19 |
-| hold, func | slack >= 0 | +23.3 / +16.8 / +6.2 ps at SS / TT / FF (signoff) | run 19 |
-| hold, shift | slack >= 0 | +29.2 / +17.6 / +6.3 ps at SS / TT / FF (signoff) | run 19 |
-| core_clk skew / insertion | 80 ps / 350 ps | met: 63.3 / 335.0 ps SS func, 64.0 / 252.6 ps FF func (own check, extracted, SRAM clock pins included) | run 19 |
-| lane capture skew / insertion / spread | 80 / 350 / 120 ps | at most 4.4 / 220.2 / 17.9 ps SS func, 4.2 / 145.2 / 9.9 ps FF func (own check, extracted) | run 19 |
-| lane port registers and clock-pin slew (signoff `clocks`) | 62.5 ps / 60 ps at TT | pass | run 19 |
-| slew (signoff `electrical`) | 320 ps | pass: worst 283.3 / 283.1 / 287.4 ps at SS / TT / FF | run 19 |
-| SLVT share | <= 28% of cells | 16.3% (own check on the final layout) | run 19 |
-| starting utilization | 52% | 52.1% (die 295.92 x 198.72 um, 58,805 um2, goal 58,806) | run 19 |
-| static IR drop | <= 3% per rail | 2.75% worst rail (signoff) | run 19 |
-| DRC and LVS | clean | clean (signoff `routing`, `drc` and `lvs`) | run 19 |
-| register comparison with the RTL (signoff `rtl`) | pass | pass | run 19 |
-| power | reported | 116.9 mW at TT (signoff; `runs/signoff.csv`) | run 19 |
+| core_clk setup, func | slack >= 0 | +5.6 ps at SS, +143.3 at TT, +188.5 at FF (signoff) | [run 20](runs/run20.rst) |
+| lane setup, func | slack >= 0 | met (+548.5 ps or more at SS over the capture flops, per-lane report on extracted wires) | run 20 |
+| hold, func | slack >= 0 | +23.3 / +16.8 / +6.2 ps at SS / TT / FF (signoff) | run 20 |
+| hold, shift | slack >= 0 | +29.2 / +17.6 / +6.3 ps at SS / TT / FF (signoff) | run 20 |
+| core_clk skew / insertion | 80 ps / 350 ps | met: 63.3 / 335.0 ps SS func, 64.0 / 252.6 ps FF func (own check, extracted, SRAM clock pins included) | run 20 |
+| lane capture skew / insertion / spread | 80 / 350 / 120 ps | at most 4.4 / 220.2 / 17.9 ps SS func, 4.2 / 145.2 / 9.9 ps FF func (own check, extracted) | run 20 |
+| lane port registers and clock-pin slew (signoff `clocks`) | 62.5 ps / 60 ps at TT | pass | run 20 |
+| slew (signoff `electrical`) | 320 ps | pass: worst 283.3 / 283.1 / 287.4 ps at SS / TT / FF | run 20 |
+| SLVT share | <= 28% of cells | 16.3% (own check on the final layout) | run 20 |
+| starting utilization | 52% | 52.1% (die 295.92 x 198.72 um, 58,805 um2, goal 58,806) | run 20 |
+| static IR drop | <= 3% per rail | 2.75% worst rail (signoff) | run 20 |
+| DRC and LVS | clean | clean (signoff `routing`, `drc` and `lvs`) | run 20 |
+| register comparison with the RTL (signoff `rtl`) | pass | pass | run 20 |
+| power | reported | 116.9 mW at TT (signoff; `runs/signoff.csv`) | run 20 |
 | cycles per 100 beats | <= 100 | 100 | `signoff --only bench` |
 | cycles per 100 fragments | <= 200 | 184 | `signoff --only bench` |
 | reassembly latency | <= 11 cycles | 9 | `signoff --only bench` |
 | coverage, lines and branches | >= 90% | 99.5% and 99.2% | `signoff --only coverage` |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| placed cells | about 50,000 | 71,273 before the tree, 90,766 after it, repair and the ECO (fill and taps aside) | run 19 |
+| placed cells | about 50,000 | 71,273 before the tree, 90,773 after it, repair and the ECOs (fill and taps aside) | run 20 |
 
 ## Layout of the repository
 
@@ -144,7 +147,7 @@ placer, the repair and the router give another layout at another count.
 ## Open items
 
 `signoff/pending` is empty: every sign-off check and own check passes on
-run 19. The runs that closed the last items are in [run 17](runs/run17.rst),
+run 20. The runs that closed the last items are in [run 17](runs/run17.rst),
 [run 16](runs/run16.rst) and [run 15](runs/run15.rst).
 
 - core_clk insertion: closed in run 17 (335.0 ps at SS against 350, skew
@@ -161,11 +164,12 @@ run 19. The runs that closed the last items are in [run 17](runs/run17.rst),
 - Hold at FF: the ECO leaves 6 ps in both modes (+6.2 ps functional and
   +6.3 ps shift in run 19, against +3.0 and +3.4 in run 17), for a top that
   times the block flat. No flat timing of a top with this block was run.
-- Routing and DRC: clean in run 19 (signoff `routing` and `drc`). The
-  ECO's clean-up keeps no corner or end-of-line spacing against held
+- Routing and DRC: clean in run 20 (signoff `routing` and `drc`). The
+  ECOs' routes keep no corner or end-of-line spacing against held
   wiring: in run 16 `flow/eco_patch.tcl` mended four corner-spacing
-  violations with 10 nm line-end extensions, and run 19's ECO routed 53
-  nets and left none after three clean-up rounds. The same clock changes made in the ECO on a routed
+  violations with 10 nm line-end extensions, run 19's ECO routed 53
+  nets and left none after three clean-up rounds, and in run 20 six rounds
+  around both ECOs' nets left one, which a line-end extension mended. The same clock changes made in the ECO on a routed
   database (run 17's first try) left 211 violations and were stopped.
 - Slew (signoff `electrical`): closed in run 15 by repairing nets on the
   global routes to 35% below the limit (worst 293.7 ps). Release 1.0
@@ -183,6 +187,17 @@ run 19. The runs that closed the last items are in [run 17](runs/run17.rst),
   depth 6 when clusters stop at once and 53 Gb/s when they use their stop
   distance, against the 200 Gb/s share of the chip (review finding R3, no
   fix within the requirements).
+- Chunk loss: `+test=chunks` finds a chunk lost from the free list only
+  once about 65 of them stop the block or hold back the largest datagram,
+  because `FREE_CHUNKS` counts a lost chunk as free. It drives dropped
+  datagrams at the full header rate; a full set or a shortage of chunks
+  meeting a pop in the same way goes through the same registers, but no
+  run aims at it.
+- Eviction wait: `doc/plan.rst` (Eviction) bounds it from the RTL, with a
+  term that the lane sets (the last beat of a fragment in flight in the
+  victim's set). No test drives the worst case. The bound holds while
+  `TIMEOUT` ticks last longer than the wait; with a shorter timeout, a set
+  whose new contexts keep expiring can hold the scan.
 - Three mutants survive that cannot be seen at the ports (idle macro reads,
   unused free-list bits, and a parser wait that the lane FIFO's matched
   synchronizers never exercise); `tb/README.rst` gives the reasons. Checks
