@@ -146,6 +146,21 @@ functional ECO 4, timing ECO with its clean-up 40, GDS 2, signoff 24 and the own
 The detailed route took 39 minutes longer than run 18's on the machine
 before.
 
+Release 1.4
+-----------
+
+``signoff run signoff/fre.toml --release -j 8`` on 4cf305d in the project's
+folder, with ``build/`` linked to this run's folder and its own ``--out``,
+took 40 minutes beside CI:
+
+::
+
+  SIGNOFF PASS fre: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+4cf305d is tagged ``release-1.4``. ``HOME= CI=true bash .ci/run`` on a clean
+clone of it passed 21 and failed none. ``make views`` was not run on this
+layout.
+
 What was not checked
 --------------------
 

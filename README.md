@@ -29,6 +29,12 @@ byte-identical to run 17's (the GDS and SPEF up to their dates). Run 19
 reused run 18's stages up to the detailed route. See
 [runs/run18.rst](runs/run18.rst).
 
+Release 1.4 is commit 4cf305d with run 20's layout (tag `release-1.4`).
+`signoff run signoff/fre.toml --release` on that commit, with `build/`
+linked to the run's folder, gave **SIGNOFF PASS** (30 passed, the lock,
+frozen and record checks included), and CI passed on it (21 passed, 0
+failed).
+
 Release 1.3 is commit b849424 with run 19's layout (tag `release-1.3`).
 `signoff run signoff/fre.toml --release` on that commit, with `build/`
 linked to the run's folder, gave **SIGNOFF PASS** (29 passed, the lock and
