@@ -432,8 +432,17 @@ chunks fall below ``LOW_WATER``, or active contexts rise above
 ``HIGH_WATER``, the oldest context is evicted, one at a time, until
 neither holds. A fragment discarded for lack of chunks also requests such
 an eviction. An evicted datagram's chunks return to the free list, and
-nothing of it leaves the block. Evictions are served within a bounded
-time whatever the fragment traffic.
+nothing of it leaves the block.
+
+Evictions are served within the time that Concurrent requests gives for a
+context older than ``TIMEOUT``, whatever the fragment traffic, while
+``TIMEOUT`` x (``AGE_TICK`` + 1) core cycles is more than that time, or while
+``TIMEOUT`` is 0. That time is 339,397 cycles, plus the time to the last beat
+of a fragment in flight for each eviction held behind one. At the reset
+values ``TIMEOUT`` x (``AGE_TICK`` + 1) is 2,048,000 cycles. With a shorter
+timeout, a set whose new contexts keep timing out can hold the scan on that
+set, and evictions in the other sets and pressure evictions then have no
+bound.
 
 Registers
 ---------
@@ -764,14 +773,15 @@ sets it up on purpose, although random traffic may reach it.
        eviction is still held at its write after 128 refused slots. Each of
        the evictions in that time that waits for a fragment in flight in its
        set adds the time until that fragment's last beat arrives, which the
-       lane decides. This holds while ``TIMEOUT`` ticks last longer than the
-       wait and the age does not wrap first. The plan derives the figures
-       (Eviction).
+       lane decides. This holds under the condition on ``TIMEOUT`` of
+       Eviction, and unless the age wraps first (``TIMEOUT`` register). The
+       plan derives the figures (Eviction).
      - not tested; the directed tests keep a tick and a scan pass from the
        deadline
    * - the timeout scan and fragment headers on the context table
      - headers go first. After 128 refused scan slots in a row headers wait
-       for the scan, so evictions are served within a bounded time.
+       for the scan, so headers hold a scan read back for at most 128 even
+       slots. Eviction gives the bound on evictions.
      - ``test=chunks``, 28-byte fragments at 0.64 a cycle while two
        datagrams hold every chunk
    * - two contexts that are equally old under pressure

@@ -467,8 +467,8 @@ Two hazards shaped the scanner.
   28-byte fragments (one beat and five lane words each) offer 0.64 fragments
   a cycle, above the 0.5 that the core accepts, so headers can take every even
   cycle and evictions would stop. After a fixed number of refused slots in a
-  row, headers wait until the scanner has been served, so an eviction is
-  served within a bounded time whatever the traffic.
+  row, headers wait until the scanner has been served, so headers hold a
+  scan read or an eviction back for at most 128 even slots.
 
 The refusal limit must be longer than any burst at the target rate, or the
 burst loses a slot to the scanner and misses the fragment rate. Sustained
@@ -524,9 +524,14 @@ Each of the 129 evictions above can be held in this way.
 
 The guaranteed wait is therefore 82,945 + 129 x 1,988 = 339,397 cycles, plus
 the time to the last beat of the fragment in flight for every eviction held
-behind one. The count of 127 needs ``TIMEOUT`` ticks to last longer than the
-wait, so that no context opened during it also times out. At the reset
-values a timeout takes about two million cycles.
+behind one. The count of 127 needs that no context opened during the wait
+also times out in it. A context opened in cycle s has its first tick in
+cycle s + 1 at the earliest and is older than ``TIMEOUT`` from cycle
+s + 1 + ``TIMEOUT`` x (``AGE_TICK`` + 1), so ``TIMEOUT`` x (``AGE_TICK`` + 1)
+must be more than the wait (2,048,000 cycles at the reset values). With a
+shorter timeout, new contexts of one set can time out before each read of it
+again, and the scan then stays on that set for as long as such traffic
+lasts. ``doc/interface.rst`` (Eviction) states the condition.
 
 Throughput and latency
 ----------------------

@@ -201,9 +201,8 @@ run 20. The runs that closed the last items are in [run 17](runs/run17.rst),
   run aims at it.
 - Eviction wait: `doc/plan.rst` (Eviction) bounds it from the RTL, with a
   term that the lane sets (the last beat of a fragment in flight in the
-  victim's set). No test drives the worst case. The bound holds while
-  `TIMEOUT` ticks last longer than the wait; with a shorter timeout, a set
-  whose new contexts keep expiring can hold the scan.
+  victim's set). No test drives the worst case. It holds only under the
+  condition on `TIMEOUT` that `doc/interface.rst` (Eviction) states.
 - Three mutants survive that cannot be seen at the ports (idle macro reads,
   unused free-list bits, and a parser wait that the lane FIFO's matched
   synchronizers never exercise); `tb/README.rst` gives the reasons. Checks
