@@ -158,8 +158,28 @@ took 40 minutes beside CI:
   SIGNOFF PASS fre: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 4cf305d is tagged ``release-1.4``. ``HOME= CI=true bash .ci/run`` on a clean
-clone of it passed 21 and failed none. ``make views`` was not run on this
-layout.
+clone of it passed 21 and failed none.
+
+Hand-off views
+--------------
+
+``make views THREADS=6`` on e410536 in the project's folder, with ``build/``
+linked to this run's folder and the parasitics of the release run above,
+reused every stage, wrote the views in 29 minutes and exited 0:
+
+::
+
+  pin order of the abstract and the final database: 16 passed, 0 failed
+  reserved M7 bands open in the abstract: 5 passed, 0 failed
+  func  FF     188.517    188.517   ...   6.234      6.234   (hand-off SDC)
+  shift FF    5658.183   5658.183   ...   6.289      6.289
+  all agree
+  lane 2 SS: insertion 195.3 ps, skew 3.6 ps, spread 17.9 ps, setup slack 548.5 ps
+  lane timing report complete
+
+Its bad inputs failed as they should: the late output delay in the hand-off
+comparison, the tool's own abstract over the reserved bands, and an
+abstract without the M7 obstruction.
 
 What was not checked
 --------------------

@@ -33,7 +33,8 @@ Release 1.4 is commit 4cf305d with run 20's layout (tag `release-1.4`).
 `signoff run signoff/fre.toml --release` on that commit, with `build/`
 linked to the run's folder, gave **SIGNOFF PASS** (30 passed, the lock,
 frozen and record checks included), and CI passed on it (21 passed, 0
-failed).
+failed). `make views` on the same layout wrote every hand-off view and
+passed its checks (see [runs/run20.rst](runs/run20.rst)).
 
 Release 1.3 is commit b849424 with run 19's layout (tag `release-1.3`).
 `signoff run signoff/fre.toml --release` on that commit, with `build/`
