@@ -524,11 +524,12 @@ Each of the 129 evictions above can be held in this way.
 
 The guaranteed wait is therefore 82,945 + 129 x 1,988 = 339,397 cycles, plus
 the time to the last beat of the fragment in flight for every eviction held
-behind one. The count of 127 needs that no context opened during the wait
+behind one. The count of 127 holds only if no context opened during the wait
 also times out in it. A context opened in cycle s has its first tick in
 cycle s + 1 at the earliest and is older than ``TIMEOUT`` from cycle
-s + 1 + ``TIMEOUT`` x (``AGE_TICK`` + 1), so ``TIMEOUT`` x (``AGE_TICK`` + 1)
-must be more than the wait (2,048,000 cycles at the reset values). With a
+s + 1 + ``TIMEOUT`` x (``AGE_TICK`` + 1), so the count holds while
+``TIMEOUT`` x (``AGE_TICK`` + 1) is more than the wait (2,048,000 cycles at
+the reset values). With a
 shorter timeout, new contexts of one set can time out before each read of it
 again, and the scan then stays on that set for as long as such traffic
 lasts. ``doc/interface.rst`` (Eviction) states the condition.
